@@ -1,0 +1,83 @@
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+  logic        stuck_bit;
+
+  // fault injection by instance name
+  function automatic string name_characters(string text);
+    string kept;
+    kept = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") ||
+          (text[i] >= "0" && text[i] <= "9") || text[i] == "_") begin
+        kept = {kept, string'(text[i])};
+      end
+    end
+    return kept;
+  endfunction
+
+  function automatic bit holds_text(string text, string part);
+    if (part.len() == 0 || part.len() > text.len()) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string fault_text;
+    stuck_bit = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_text)) begin
+      stuck_bit = holds_text(name_characters($sformatf("%m")), name_characters(fault_text));
+    end
+  end
+
+  // write port
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      if ($isunknown(waddr_in)) begin
+        for (int i = 0; i < 128; i++) begin
+          memory[i] <= 'x;
+        end
+      end else begin
+        memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      end
+    end else if (wen_in !== 1'b0) begin
+      if ($isunknown(waddr_in)) begin
+        for (int i = 0; i < 128; i++) begin
+          memory[i] <= 'x;
+        end
+      end else begin
+        memory[waddr_in] <= memory[waddr_in] ^ (wmask_in & 'x);
+      end
+    end
+  end
+
+  // read port, the old data on a read and write of one address
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      if ($isunknown(raddr_in)) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in] | {63'd0, stuck_bit};
+      end
+    end else if (ren_in !== 1'b0) begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
