@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and worked concrete cases through
+it. The table keeps every fault that was shown, the fix now in the specification, and the test or
+run that covers it. Bench runs are tests of the top testbench, selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Round robin over all 16 banks fills them in step. From reset at line rate all 16 reach
+       256 entries near cycle 967 and hand over together, dropping about 1,100 blocks while
+       credits hold. Both banks of a tile can hand over in one cycle.
+     - high
+     - One filling bank per tile, five slots over the eight filling banks, and a tile's other
+       bank fills only after it is reported drained (483 cycles to fill against about 264 to
+       drain).
+     - Scheduler pipeline model from reset; ``+test=workload`` over at least three bank
+       periods with ``blocks_dropped`` 0.
+   * - R2
+     - With a write pipeline deeper than the read path, the handover reaches the tile before the
+       last write reaches the single-port macro, so a write and the first read meet at the macro
+       and one is lost.
+     - medium
+     - The handover is a token that follows the bank's last write through the ``capture_bank``
+       pipeline, and the first read comes 3 cycles after the token.
+     - Scheduler pipeline model; the SRAM wrapper assertion that no cycle reads and writes;
+       tile bench with a full-bank handover; ``+test=workload`` and ``+test=flush``.
+   * - R3
+     - A packet-started BIST during capture overwrites banks being drained and the deskew
+       buffers, while the scheduler keeps counting writes. The BIST result does not fit one
+       status packet. Pin and packet starts together have no outcome.
+     - high
+     - BIST only with capture stopped (packet start refused unless capture is idle, pin start
+       stops capture first, start during a run ignored, a run clears the results). Per-tile
+       BIST register and a top summary. Capture restarts from empty banks and a new release,
+       first entry flagged.
+     - ``+test=bist`` (refused start in mid-traffic, start with capture stopped, capture after
+       the run) and ``+test=bist_fault`` (tile 7 position 9 named by its register, pin and
+       packet start in one cycle).
+   * - R4
+     - ``scan_en`` held by case analysis in every mode leaves its tree untimed. ``bist_done``,
+       ``bist_fail`` and ``scan_out`` were constrained only in shift.
+     - high
+     - ``scan_en`` live in shift, only ``test_mode`` held. East outputs constrained in every
+       mode, ``scan_out`` by a written exception that keeps hold. ``bist_start`` bounded as an
+       asynchronous input in bist.
+     - Sign-off early and full runs in all three modes with no unconstrained endpoint; the scan
+       shift simulation through every chain.
+   * - R5
+     - A reset in mid-traffic loses or invents credits because the writer is not reset, and a
+       request outstanding at the reset never gets its status packet.
+     - high
+     - Credits restart at zero; each port sends a reset status packet, which cancels an
+       outstanding request, and the writer answers with an initial credit word.
+     - Bank handover model; ``+test=resets`` (minimum length in mid-traffic and from a random
+       start, access in the first cycle after reset), ``+test=config`` (request outstanding
+       at reset) and ``+test=credits`` (credit words across a reset).
+   * - R6
+     - At 80 ns skew, bit offsets and a 7-cycle loop leave 13 words of 128, and a gearbox that
+       bunches idle cycles overflows the early lane. A lock loss of the latest lane stalls or
+       runs on without it. Duplicate lane codes release with one logical lane unfed.
+     - medium
+     - The gearbox pattern is bounded and the depth derived from it. Any lock loss or
+       non-permutation stops reading, discards, flags and releases again. A new marker period
+       applies at the next hunt.
+     - ``+test=skew`` (80 ns with the worst valid pattern) and ``+test=lockloss`` (latest lane,
+       duplicate codes, marker period change).
+   * - R7
+     - Lanes lock in different marker periods (at 10 offsets per cycle, or a hunt starting
+       inside the skew window), so the release waits for an overwritten beat or releases lanes
+       a period apart.
+     - medium
+     - Until release each lane restarts its write address at every marker beat, and the top
+       releases only when all 16 flags fall within the release window.
+     - ``+test=offsets`` and ``+test=skew`` (reset inside the skew window, lanes locking in
+       different periods); tile bench at 10 and 80 offsets per cycle.
+   * - R8
+     - The lane input budget added to 115% of the period (40% outside, 18% for buffer and wire,
+       60% in the tile) and failed flat timing by about 124 ps.
+     - high
+     - Lanes registered in the south band, reaching the tile pins by about 35% of the next
+       cycle. Tile and top budgets add to one period.
+     - Flat timing across both levels with extracted parasitics; the budget table in the
+       specification.
+   * - R9
+     - An 80 um spine holds about 1,960 horizontal tracks against about 2,400 wires crossing its
+       centre.
+     - medium
+     - Spine about 110 um, die about 730 x 365 um.
+     - Top global route congestion map and the run record of the spine height.
+   * - R10
+     - Every macro input needs 50 ps of hold at every corner. A scan flop and the BIST
+       multiplexer give about 49 ps at FF, so about 1,200 inputs a tile need three to five delay
+       cells, with no room planned.
+     - medium
+     - Macro clock pins on the leaf buffers of their input registers, room for hold cells
+       beside each macro's pin edge, cells counted in the tile's size.
+     - Tile hold at FF after clock tree synthesis and routing; cell count and utilization in
+       the run table.
+   * - R11
+     - Repeating the bus at W/4 for columns 0 and 1 runs it twice over column 1, about 3,650
+       wires against about 2,900 tracks.
+     - high
+     - Columns 1 and 2 take the centre trunk, and the W/4 and 3W/4 registers serve only
+       columns 0 and 3. Only release and read enable are equalized.
+     - Top global route congestion at every spine cut; scheduler pipeline model with unequal
+       bus latency; ``+test=workload`` checks order within every bank.
+   * - S1
+     - Clause 91 transcoding with its five-bit XOR corrupts about half of the data blocks on a
+       real 1.6TBASE-R link, which uses Clause 119.
+     - high
+     - The specification uses the IEEE 802.3 Clause 119 form, without the XOR, and gives the
+       reversal rule and type table.
+     - Reference model test with a hand-worked block; ``+test=model_vectors`` checks every entry
+       against the reference model and ``+test=flush`` the transcoding cases.
+   * - S2
+     - Gearbox gaps allowed by a 425-in-472 rule alone can bunch and overflow the deskew
+       buffer.
+     - medium
+     - The valid count stays within 1.5 words of the average over every window, and a fill
+       above the buffer forces a restart.
+     - ``+test=skew`` and ``+test=overflow`` (gearbox outside the bound, restart without
+       corruption).
+   * - S3
+     - A 118-cycle release window rejects legal 80 ns skew once bit offsets and gearbox phase
+       are added.
+     - medium
+     - Window of 128 cycles, derived in the specification, below half of the 302-cycle
+       shortest marker period.
+     - ``+test=skew`` and ``+test=offsets``.
+   * - S4
+     - BIST could start while stopped banks still held entries, so March writes met pending
+       drain reads.
+     - high
+     - A packet start is refused until capture is idle (pipeline empty, every bank drained).
+       A pin start discards the bank contents and cancels drain reads before the first March
+       write.
+     - ``+test=bist`` (packet start refused while a bank is undrained, pin start while a bank
+       drains).
+   * - S5
+     - Credit words in flight across a reset are added to the fresh counter.
+     - high
+     - Each port ignores credit returns and requests until its initial credit word, which
+       loads the counter. The writer answers within 12 cycles and the minimum reset of 32
+       cycles covers that answer.
+     - Bank handover model; ``+test=credits`` and ``+test=resets`` (a second reset while the
+       initial credit word of the first is on its way).
