@@ -1,0 +1,56 @@
+include = "signoff/quenda_pcs.limits.toml"
+design = "designs/quenda_pcs.json"
+patience = 4
+
+[files]
+synth = "build/quenda_pcs/synth/quenda_pcs.v"
+def = "build/quenda_pcs/final.def"
+gds = "build/quenda_pcs/final.gds"
+
+[[macro]]
+name = "pcs_tile"
+lef = "build/pcs_tile/views/pcs_tile.lef"
+gds = "build/pcs_tile/final.gds"
+lib = { slow = "build/pcs_tile/views/pcs_tile_slow.lib", typical = "build/pcs_tile/views/pcs_tile_typical.lib", fast = "build/pcs_tile/views/pcs_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/quenda_pcs.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/quenda_pcs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quenda_pcs.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pin, taken only by the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+modes = ["bist"]
+reason = "a level from the tester, asynchronous to clk, into a two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL declares the ports with the outputs tied low"
