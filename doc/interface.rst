@@ -252,6 +252,7 @@ requests on several ports                          served round robin, lowest po
                                                    the one last served; the order between ports
                                                    is otherwise free
 a request on a port that has one outstanding       ignored, with no status packet
+a tile that does not answer within 63 cycles       the request is answered with an error status
 a credit return or request before the port's       ignored
 initial credit word
 a second initial credit word without a reset       loads the counter again; a writer sends one
@@ -270,8 +271,8 @@ a reset with credits in flight                     returns in flight are ignored
                                                    initial credit word, which loads the counter
 packet start and pin start in one cycle            the pin start wins; the packet gets an error
                                                    status if capture was not idle, else ok
-a start, by pin or packet, during a run            ignored as a start; a packet gets the status
-                                                   that the idle rule gives
+a start, by pin or packet, during a run            ignored as a start; a packet gets an error
+                                                   status while capture is not idle, else ok
 a packet start while capture is not idle           refused with an error status; capture goes on
 a pin start while capture runs                     capture stops, the bank contents are
                                                    discarded, drain reads are cancelled and

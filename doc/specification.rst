@@ -244,8 +244,10 @@ bits 96 to 119 (word 1 bits 16 to 39). The lane code is the logical lane L whose
 match, provided UM3 to UM5 are their complements. If no lane matches, the lane stays in HUNT.
 Otherwise it enters LOCKED with offset o and code L. While hunting with fewer than 80 offsets
 per cycle, the base offset stays for 17G valid words (one marker period) and then advances by
-``OFFSETS_PER_CYCLE`` modulo 80. G is sampled at the start of each hunt, so a new marker period
-takes effect at the next hunt.
+``OFFSETS_PER_CYCLE`` modulo 80. While hunting, the lane follows the ``MARKER_PERIOD`` register.
+It takes G with its lock candidate and holds it while locked, so a write to the register while
+the lane is locked takes effect at the next hunt. A write shortly after reset, before any lane has
+found its first marker, therefore applies to every lane.
 
 While locked, the lane counts valid words and expects a marker word every 17G words. The marker
 is good if its 48 common bits match at the locked offset (aligned word bits 0 to 23 and 32 to
