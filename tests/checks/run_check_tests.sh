@@ -1,0 +1,77 @@
+#!/bin/sh
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root" || exit 1
+cases=build/checks/cases
+mkdir -p "$cases"
+passed=0
+failed=0
+
+# run_case NAME pass|fail PATTERN COMMAND...: the outcome, and PATTERN in the output of a failure
+run_case() {
+  name=$1
+  expect=$2
+  pattern=$3
+  shift 3
+  log=$cases/$name.log
+  "$@" > "$log" 2>&1
+  status=$?
+  if [ "$expect" = pass ] && [ "$status" -eq 0 ]; then
+    verdict=pass
+  elif [ "$expect" = fail ] && [ "$status" -ne 0 ] && grep -q -e "$pattern" "$log"; then
+    verdict=pass
+  else
+    verdict=FAIL
+  fi
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+    echo "pass $name (expected $expect, exit status $status)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (expected $expect, exit status $status, see $log)"
+    tail -n 3 "$log"
+  fi
+}
+
+floorplan() {
+  env CHECK_TILE_LEF="$cases/tile_abstract.lef" scripts/check_floorplan.sh "$@"
+}
+
+macro_slack() {
+  env CHECK_LEVEL=check_macro_slack_tiny CHECK_NETLIST=tests/cases/check_macro_slack_tiny.v CHECK_SDC="$1" \
+    "${OPENROAD:-openroad}" -no_init -no_splash -exit scripts/check_macro_slack.tcl
+}
+
+# SLVT share
+run_case slvt_heavy fail 'SLVT 42.86%' python3 scripts/check_slvt.py tests/cases/check_slvt_heavy.v
+run_case slvt_light pass '' python3 scripts/check_slvt.py tests/cases/check_slvt_light.v
+run_case slvt_missing fail 'cannot read' python3 scripts/check_slvt.py "$cases/no_such_netlist.v"
+
+# floorplan
+python3 tests/cases/make_floorplan_cases.py "$cases" || failed=$((failed + 1))
+run_case floorplan_tile_good pass '' floorplan pcs_tile "$cases/tile_good.def"
+run_case floorplan_tile_macro_flipped fail 'FAIL  macro u_capture_bank_0.u_ram_low.u_macro pin edge' \
+  floorplan pcs_tile "$cases/tile_macro_flipped.def"
+run_case floorplan_tile_pin_north fail 'FAIL  every signal pin on the south' floorplan pcs_tile "$cases/tile_pin_north.def"
+run_case floorplan_tile_no_keepout fail 'FAIL  macro u_capture_bank_1.u_ram_tag.u_macro keep-out' \
+  floorplan pcs_tile "$cases/tile_no_keepout.def"
+run_case floorplan_top_good pass '' floorplan quenda_pcs "$cases/top_good.def"
+run_case floorplan_top_tile_flipped fail 'FAIL  u_tile_3 in the north row, R0' floorplan quenda_pcs "$cases/top_tile_flipped.def"
+run_case floorplan_top_port_column fail 'port 5 not above column 2' floorplan quenda_pcs "$cases/top_port_column.def"
+run_case floorplan_missing fail 'could not run' floorplan pcs_tile "$cases/no_such.def"
+
+# macro slack
+run_case macro_slack_good pass '' macro_slack tests/cases/check_macro_slack_tiny_good.sdc
+run_case macro_slack_tight fail 'FAIL  u_macro: worst setup slack out of the macro 19' \
+  macro_slack tests/cases/check_macro_slack_tiny_tight.sdc
+run_case macro_slack_missing fail 'could not run' macro_slack "$cases/no_such.sdc"
+
+# simulations
+run_case drain_latency_late_port fail 'worst drain latency 5 cycles' scripts/check_drain_latency.sh +port_delay=1
+run_case drain_latency pass '' scripts/check_drain_latency.sh
+run_case reset_x_short fail 'control outputs unknown after a reset of 2 cycles' scripts/check_reset_x.sh 2
+run_case reset_x pass '' scripts/check_reset_x.sh 32
+run_case reset_x_no_simulator fail 'SIMULATOR does not name' env -u SIMULATOR scripts/check_reset_x.sh 32
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
