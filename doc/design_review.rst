@@ -33,7 +33,8 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - The handover is a token that follows the bank's last write through the ``capture_bank``
        pipeline, and the first read comes 3 cycles after the token.
      - Scheduler pipeline model; the SRAM wrapper assertion that no cycle reads and writes;
-       tile bench with a full-bank handover; ``+test=workload`` and ``+test=flush``.
+       tile bench ``+test=capture`` with a full-bank handover; ``+test=workload`` and
+       ``+test=flush``.
    * - R3
      - A packet-started BIST during capture overwrites banks being drained and the deskew
        buffers, while the scheduler keeps counting writes. The BIST result does not fit one
@@ -44,8 +45,10 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        BIST register and a top summary. Capture restarts from empty banks and a new release,
        first entry flagged.
      - ``+test=bist`` (refused start in mid-traffic, start with capture stopped, capture after
-       the run) and ``+test=bist_fault`` (tile 7 position 9 named by its register, pin and
-       packet start in one cycle).
+       the run, pin start while banks drain in traffic) and ``+test=bist_fault`` (tile 7
+       position 9 named by its register, pin and packet start in one cycle, packet starts
+       during a pin-started and a packet-started run, done at the time of an undisturbed
+       run).
    * - R4
      - ``scan_en`` held by case analysis in every mode leaves its tree untimed. ``bist_done``,
        ``bist_fail`` and ``scan_out`` were constrained only in shift.
@@ -54,16 +57,19 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        mode, ``scan_out`` by a written exception that keeps hold. ``bist_start`` bounded as an
        asynchronous input in bist.
      - Sign-off early and full runs in all three modes with no unconstrained endpoint; the scan
-       shift simulation through every chain.
+       shift simulation through every chain. Not covered yet, because no complete sign-off run
+       is recorded and the scan simulation needs the stitched netlist.
    * - R5
      - A reset in mid-traffic loses or invents credits because the writer is not reset, and a
        request outstanding at the reset never gets its status packet.
      - high
      - Credits restart at zero; each port sends a reset status packet, which cancels an
        outstanding request, and the writer answers with an initial credit word.
-     - Bank handover model; ``+test=resets`` (minimum length in mid-traffic and from a random
-       start, access in the first cycle after reset), ``+test=config`` (request outstanding
-       at reset) and ``+test=credits`` (credit words across a reset).
+     - Bank handover model; ``+test=resets`` (three minimum-length resets in mid-traffic at
+       different marker and clock phases, back-to-back resets, access in the first cycle
+       after reset), ``+test=config`` (request outstanding at reset) and ``+test=credits``
+       (credit words across a reset). A reset at a random time is not covered yet, because
+       the bench places its resets at fixed offsets after a marker.
    * - R6
      - At 80 ns skew, bit offsets and a 7-cycle loop leave 13 words of 128, and a gearbox that
        bunches idle cycles overflows the early lane. A lock loss of the latest lane stalls or
@@ -72,8 +78,9 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - The gearbox pattern is bounded and the depth derived from it. Any lock loss or
        non-permutation stops reading, discards, flags and releases again. A new marker period
        applies at the next hunt.
-     - ``+test=skew`` (80 ns with the worst valid pattern) and ``+test=lockloss`` (latest lane,
-       duplicate codes, marker period change).
+     - ``+test=skew`` (80 ns with the worst valid pattern), ``+test=overflow`` (idle cycles
+       bunched beyond the bound) and ``+test=lockloss`` (latest lane, duplicate codes, a marker
+       period written while locked, unused until a forced hunt and then used by every lane).
    * - R7
      - Lanes lock in different marker periods (at 10 offsets per cycle, or a hunt starting
        inside the skew window), so the release waits for an overwritten beat or releases lanes
@@ -82,7 +89,9 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - Until release each lane restarts its write address at every marker beat, and the top
        releases only when all 16 flags fall within the release window.
      - ``+test=offsets`` and ``+test=skew`` (reset inside the skew window, lanes locking in
-       different periods); tile bench at 10 and 80 offsets per cycle.
+       different periods); tile bench ``+test=lanes`` at 80 offsets per cycle. A lock at 10
+       offsets per cycle is not covered yet, because ``OFFSETS_PER_CYCLE`` is a package
+       constant of 80 and the benches take no parameter override.
    * - R8
      - The lane input budget added to 115% of the period (40% outside, 18% for buffer and wire,
        60% in the tile) and failed flat timing by about 124 ps.
@@ -90,13 +99,14 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - Lanes registered in the south band, reaching the tile pins by about 35% of the next
        cycle. Tile and top budgets add to one period.
      - Flat timing across both levels with extracted parasitics; the budget table in the
-       specification.
+       specification. Not covered yet, because no flat timing run is recorded.
    * - R9
      - An 80 um spine holds about 1,960 horizontal tracks against about 2,400 wires crossing its
        centre.
      - medium
      - Spine about 110 um, die about 730 x 365 um.
-     - Top global route congestion map and the run record of the spine height.
+     - Top global route congestion map and the run record of the spine height. Not covered
+       yet, because no top global route is recorded.
    * - R10
      - Every macro input needs 50 ps of hold at every corner. A scan flop and the BIST
        multiplexer give about 49 ps at FF, so about 1,200 inputs a tile need three to five delay
@@ -105,15 +115,17 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - Macro clock pins on the leaf buffers of their input registers, room for hold cells
        beside each macro's pin edge, cells counted in the tile's size.
      - Tile hold at FF after clock tree synthesis and routing; cell count and utilization in
-       the run table.
+       the run table. Not covered yet, because no routed tile run is recorded.
    * - R11
      - Repeating the bus at W/4 for columns 0 and 1 runs it twice over column 1, about 3,650
        wires against about 2,900 tracks.
      - high
      - Columns 1 and 2 take the centre trunk, and the W/4 and 3W/4 registers serve only
        columns 0 and 3. Only release and read enable are equalized.
-     - Top global route congestion at every spine cut; scheduler pipeline model with unequal
-       bus latency; ``+test=workload`` checks order within every bank.
+     - Scheduler pipeline model with unequal bus latency; ``+test=workload`` checks that the
+       entries of every port arrive in line order, and so in order within every bank. The top
+       global route congestion at every spine cut is not covered yet, because no top global
+       route is recorded.
    * - S1
      - Clause 91 transcoding with its five-bit XOR corrupts about half of the data blocks on a
        real 1.6TBASE-R link, which uses Clause 119.
@@ -144,13 +156,15 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - A packet start is refused until capture is idle (pipeline empty, every bank drained).
        A pin start discards the bank contents and cancels drain reads before the first March
        write.
-     - ``+test=bist`` (packet start refused while a bank is undrained, pin start while a bank
-       drains).
+     - ``+test=bist`` (packet start refused while a bank is undrained, pin start while banks
+       drain with capture running, no entry after the counted drain latency, discarded
+       contents never delivered).
    * - S5
      - Credit words in flight across a reset are added to the fresh counter.
      - high
      - Each port ignores credit returns and requests until its initial credit word, which
        loads the counter. The writer answers within 12 cycles and the minimum reset of 32
        cycles covers that answer.
-     - Bank handover model; ``+test=credits`` and ``+test=resets`` (a second reset while the
-       initial credit word of the first is on its way).
+     - Bank handover model; ``+test=credits`` (a second initial credit word loads the writer's
+       free space) and ``+test=resets`` (a second reset while the initial credit word of the
+       first is on its way, at the 12-cycle answer bound).

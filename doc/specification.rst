@@ -457,11 +457,16 @@ both from east-band registers.
 A packet start is a write of 1 to bit 0 of the ``BIST`` register. It is refused with an error
 status unless capture is idle, that is, capture is not running, the block pipeline is empty and
 every bank has been drained. A pin start is the rising edge of the synchronized ``bist_start``
-level. It stops capture, waits until the blocks already past the scheduler have reached their
-banks, discards the bank contents (the scheduler returns to its reset state and the tiles cancel
+level. It stops capture, waits 24 cycles so that the blocks already past the scheduler have
+reached their banks, discards the bank contents (the scheduler returns to its reset state and the tiles cancel
 pending drain reads and clear their handover queues, keeping their credits), and then starts all
 tiles. Drain reads cancelled by a start have reached their macros before the first March write,
-because the tile starts the March one edge after it registers the start. After a run, capture
+because the tile starts the March one edge after it registers the start. Entries read before
+the start still leave the north ports, so the last drain entry can come up to 40 cycles after the
+pin's rising edge (3 for the synchronizer, 1 start register, 24 of wait, 2 to the tile's start
+register, 1 to cancel, and 4 from a read already issued to the north-band register, with 5 cycles
+of margin). No entry leaves later, and every entry that leaves is a complete captured entry.
+After a run, capture
 restarts, if ``capture_run`` is set, from empty banks and a fresh deskew release, and its first
 entry is flagged first after a start.
 

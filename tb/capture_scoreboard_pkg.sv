@@ -25,6 +25,7 @@ package capture_scoreboard_pkg;
     int error_entries;
     int data_x8_entries;
     int entries_per_port [TILES];
+    int last_index [TILES];
 
     function new(line_generator source);
       line = source;
@@ -33,8 +34,10 @@ package capture_scoreboard_pkg;
       first_entries = 0;
       error_entries = 0;
       data_x8_entries = 0;
-      for (int port = 0; port < TILES; port++)
+      for (int port = 0; port < TILES; port++) begin
         entries_per_port[port] = 0;
+        last_index[port] = -1;
+      end
     endfunction
 
     function logic [63:0] content_key(logic [263:0] content);
@@ -109,6 +112,13 @@ package capture_scoreboard_pkg;
                                sequence_number, index));
         return;
       end
+
+      // a tile fills one bank at a time and drains in handover and address order
+      if (index <= last_index[port])
+        report_error($sformatf("port %0d block %0d seq %0d after block %0d: out of order", port,
+                               index, sequence_number, last_index[port]));
+      last_index[port] = index;
+
       if (line.expected[index][264] != entry[ENTRY_ERROR_BIT])
         report_error($sformatf("port %0d block %0d seq %0d error flag %0b, expected %0b", port,
                                index, sequence_number, entry[ENTRY_ERROR_BIT],

@@ -20,6 +20,7 @@ package capture_writer_pkg;
     bit in_reset;
     bit reset_status_expected;
     int reset_status_count;
+    longint reset_status_cycle;
     bit initial_pending;
     bit initial_sent;
 
@@ -49,6 +50,7 @@ package capture_writer_pkg;
       in_reset = 1;
       reset_status_expected = 1;
       reset_status_count = 0;
+      reset_status_cycle = -1;
       initial_pending = 0;
       initial_sent = 0;
       outstanding = 0;
@@ -91,6 +93,7 @@ package capture_writer_pkg;
           report_error($sformatf("port %0d reset status packet without a reset", port));
         reset_status_expected = 0;
         reset_status_count++;
+        reset_status_cycle = current_cycle;
 
         // the reset status packet cancels the request and asks for the whole free space
         outstanding = 0;
@@ -132,6 +135,9 @@ package capture_writer_pkg;
       end
       if (credit <= 0)
         report_error($sformatf("port %0d drain entry without credit", port));
+      if (held >= capacity)
+        report_error($sformatf("port %0d writer buffer overflow: entry beyond its %0d entries",
+                               port, capacity));
       credit--;
       held++;
       entries_received++;

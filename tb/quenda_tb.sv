@@ -62,6 +62,9 @@ module quenda_tb;
   int last_served;
   int entries_since_reset;
   int port_entries [TILES];
+  longint last_drain_cycle;
+  longint done_rise_cycle;
+  bit done_level;
   event tick;
 
   line_generator line;
@@ -120,12 +123,17 @@ module quenda_tb;
         report_error($sformatf("control output unknown: drain_valid %b status_valid %b done %b fail %b",
                                drain_valid, status_valid, bist_done, bist_fail));
 
+      if (bist_done === 1'b1 && !done_level)
+        done_rise_cycle = cycle;
+      done_level = bist_done === 1'b1;
+
       for (int port = 0; port < TILES; port++) begin
         if (status_valid[port] === 1'b1)
           writer[port].status_packet(status_data[64*port +: 64]);
         if (drain_valid[port] === 1'b1 && writer[port].drain_entry()) begin
           entries_since_reset++;
           port_entries[port]++;
+          last_drain_cycle = cycle;
           if (model_mode)
             model_entry(port, drain_data[ENTRY_BITS*port +: ENTRY_BITS]);
           else
@@ -495,6 +503,7 @@ module quenda_tb;
   task automatic run_lockloss();
     longint release_cycle;
     logic [31:0] value;
+    logic [31:0] restarts;
     logic [63:0] status;
     int late;
     int duplicate;
@@ -556,6 +565,60 @@ module quenda_tb;
     stop_and_drain();
     check_counts();
     check_capture(0);
+
+    // a marker period of 20 written while locked: three missed markers in a row at a period of
+    // 16, so only lanes that took 20 at their next hunt stay locked on the new line
+    write_register(15, REG_CONTROL, 32'h1);
+    wait_release(1500, release_cycle);
+    wait_cycles(200);
+    write_register(15, REG_MARKER_PERIOD, 32'd20);
+    read_register(15, REG_RESTART_COUNT, restarts);
+    wait_cycles(400);
+    expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
+                    "restart after MARKER_PERIOD 20 while locked");
+    expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
+                    "lock after MARKER_PERIOD 20 while locked");
+
+    // bad markers on every lane force a new hunt, then the line changes its period
+    for (int lane = 0; lane < LANES; lane++)
+      line.corrupt_markers[lane] = 1;
+    value = 32'hFFFF;
+    for (int poll = 0; poll < 60 && value[15:0] != 0; poll++) begin
+      wait_cycles(32);
+      read_register(15, REG_LOCK_STATUS, value);
+    end
+    if (value[15:0] != 0)
+      report_error($sformatf("lanes still locked after bad markers on every lane, lock status %h",
+                             value));
+    line.marker_period = 20;
+    for (int lane = 0; lane < LANES; lane++)
+      line.corrupt_markers[lane] = 0;
+    wait_release(2500, release_cycle);
+    read_register(15, REG_RESTART_COUNT, restarts);
+    wait_cycles(1600);
+    expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
+                    "restart with markers every 20 groups");
+    expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
+                    "lock with markers every 20 groups");
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
+
+    // a write in the first cycles after a release also waits for the next release
+    write_register(15, REG_CONTROL, 32'h1);
+    value = 32'h0;
+    while (!value[16] && cycle < release_cycle + 3000)
+      read_register(15, REG_LOCK_STATUS, value);
+    note($sformatf("released, lock status %h", value));
+    write_register(15, REG_MARKER_PERIOD, 32'd16);
+    note("MARKER_PERIOD 16 written");
+    read_register(15, REG_RESTART_COUNT, restarts);
+    wait_cycles(1200);
+    expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
+                    "restart after MARKER_PERIOD 16 right after release");
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
   endtask
 
   task automatic run_credits();
@@ -564,6 +627,8 @@ module quenda_tb;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
     int missing;
+    int port_again;
+    int counter_before;
 
     line.randomize_lanes(40);
     for (int port = 0; port < TILES; port++)
@@ -631,6 +696,36 @@ module quenda_tb;
     // a write clears DROP_COUNT
     write_register(15, REG_DROP_COUNT, 32'h0);
     expect_register(15, REG_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after a write");
+
+    // a second initial credit word from a writer that holds entries and owes returns: the
+    // counter takes the writer's true free space, neither the sum nor the old count
+    port_again = 6;
+    writer[port_again].hold_entries = 1;
+    write_register(15, REG_CONTROL, 32'h1);
+    wait_release(1500, release_cycle);
+    wait_cycles(100);
+    stop_and_drain();
+    writer[port_again].hold_returns = 1;
+    writer[port_again].hold_entries = 0;
+    wait_cycles(20);
+    writer[port_again].hold_entries = 1;
+    counter_before = writer[port_again].credit;
+    note($sformatf("port %0d before its second initial credit: counter %0d, holds %0d, owes %0d",
+                   port_again, counter_before, writer[port_again].held,
+                   writer[port_again].freed));
+    if (writer[port_again].held == 0 || writer[port_again].freed == 0 || counter_before == 0)
+      report_error("second initial credit case: the writer holds nothing or owes nothing");
+    expect_register(port_again, REG_TILE_CREDIT, 32'h1FFFF, 32'h10000 | 32'(counter_before),
+                    "credit before the second initial credit");
+    writer[port_again].initial_pending = 1;
+    wait_cycles(10);
+    expect_register(port_again, REG_TILE_CREDIT, 32'h1FFFF,
+                    32'h10000 | 32'(writer[port_again].capacity - writer[port_again].held),
+                    "second initial credit with the writer's free space");
+    writer[port_again].hold_returns = 0;
+    writer[port_again].hold_entries = 0;
+    wait_cycles(40);
+    check_counts();
 
     // credit returns across a reset are ignored, the initial credit loads
     for (int port = 0; port < TILES; port++) begin
@@ -782,6 +877,9 @@ module quenda_tb;
     longint release_cycle;
     logic [31:0] value;
     longint start_cycle;
+    longint pin_cycle;
+    int entries_at_bound;
+    int firsts;
 
     line.randomize_lanes(40);
     for (int port = 0; port < TILES; port++)
@@ -828,11 +926,54 @@ module quenda_tb;
     check_capture(0);
     if (board.epoch_base.size() != 2)
       report_error($sformatf("%0d starts seen, expected 2", board.epoch_base.size()));
+
+    // pin start while banks drain with capture running
+    write_register(15, REG_CONTROL, 32'h1);
+    wait_release(2000, release_cycle);
+    firsts = board.first_entries;
+    while (board.first_entries == firsts && cycle < release_cycle + 1500)
+      @(tick);
+    while (last_drain_cycle != cycle && cycle < release_cycle + 1500)
+      @(tick);
+    bist_pin = 1;
+    pin_cycle = cycle + 1;
+    board.close_epochs();
+    note($sformatf("BIST pin raised while banks drain, %0d entries since reset", entries_since_reset));
+
+    // last entry allowed at the port: 40 cycles after the pin edge, as the specification bounds it
+    wait_cycles(100);
+    note($sformatf("last drain entry %0d cycles after the pin start", last_drain_cycle - pin_cycle));
+    if (last_drain_cycle > pin_cycle + 40)
+      report_error($sformatf("drain entry %0d cycles after the BIST pin start, 40 allowed",
+                             last_drain_cycle - pin_cycle));
+    expect_register(15, REG_LOCK_STATUS, 32'h50000, 32'h40000,
+                    "BIST running after the pin start in traffic");
+    entries_at_bound = entries_since_reset;
+    wait_bist(4000, value);
+    if (value[2] || value[15:8] != 0)
+      report_error($sformatf("BIST after a start in traffic failed: register %h", value));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      report_error($sformatf("BIST pins done %b fail %b after a start in traffic", bist_done,
+                             bist_fail));
+    if (entries_since_reset != entries_at_bound)
+      report_error($sformatf("%0d drain entries during the BIST run",
+                             entries_since_reset - entries_at_bound));
+
+    // discarded banks stay gone, capture restarts flagged once the pin falls
+    bist_pin = 0;
+    wait_release(2000, release_cycle);
+    wait_cycles(400);
+    stop_and_drain();
+    check_capture(0);
+    if (board.epoch_base.size() != 4)
+      report_error($sformatf("%0d starts seen, expected 4", board.epoch_base.size()));
   endtask
 
   task automatic run_bist_fault();
     logic [31:0] value;
     logic [63:0] status;
+    longint start_cycle;
+    longint run_length;
 
     line_enabled = 0;
     start_up(40);
@@ -850,6 +991,11 @@ module quenda_tb;
     read_register(15, REG_BIST, value);
     if (!value[1])
       report_error($sformatf("BIST not running after the pin start: register %h", value));
+
+    // a packet start during the pin-started run: ignored as a start, capture is idle
+    expect_register(15, REG_LOCK_STATUS, 32'h60000, 32'h60000,
+                    "capture idle during a pin-started run");
+    start_bist_packet(5, 1, "packet start during a pin-started run");
     wait_bist(4000, value);
     if (value[15:8] != 8'h80 || !value[2])
       report_error($sformatf("forced failure: BIST register %h, expected tile 7 failing", value));
@@ -865,6 +1011,7 @@ module quenda_tb;
     write_register(15, REG_CONTROL, 32'h0);
     wait_idle(500);
     start_bist_packet(3, 1, "capture idle");
+    start_cycle = writer[3].response_cycle;
     read_register(15, REG_BIST, value);
     if (value[0] || value[2])
       report_error($sformatf("a new BIST run did not clear done and fail: register %h", value));
@@ -872,11 +1019,29 @@ module quenda_tb;
     if (value[15:8] != 8'h80)
       report_error($sformatf("second run: BIST register %h", value));
     access(0, OPCODE_READ, TARGET_TOP, REG_ID, 32'h0, status);
+    run_length = done_rise_cycle - start_cycle;
+    note($sformatf("packet-started run: done %0d cycles after the status packet", run_length));
+
+    // a packet start in the middle of a run does not restart it: done comes at the same time
+    start_bist_packet(3, 1, "capture idle, third run");
+    start_cycle = writer[3].response_cycle;
+    wait_cycles(1200);
+    expect_register(15, REG_LOCK_STATUS, 32'h60000, 32'h60000,
+                    "capture idle during a packet-started run");
+    start_bist_packet(4, 1, "packet start during a run");
+    wait_bist(4000, value);
+    if (done_rise_cycle - start_cycle != run_length)
+      report_error($sformatf("done %0d cycles after the start with a second start in the run, %0d without",
+                             done_rise_cycle - start_cycle, run_length));
+    if (value[15:8] != 8'h80)
+      report_error($sformatf("third run: BIST register %h", value));
   endtask
 
   task automatic run_resets();
     longint release_cycle;
+    longint status_cycle;
     int late;
+    int stale;
 
     line.randomize_lanes(40);
     late = 0;
@@ -916,6 +1081,68 @@ module quenda_tb;
                         $sformatf("round %0d port %0d credit", round, port));
       wait_release(1500, release_cycle);
     end
+
+    // back-to-back resets with stale initial credit words on a small writer
+    stale = 5;
+    wait_cycles(250);
+    writer[stale].hold_initial = 1;
+    assert_reset(0.2);
+    writer[stale].capacity = 48;
+    wait_cycles(32);
+    release_reset(0.2);
+    while (writer[stale].reset_status_expected)
+      @(tick);
+
+    // the answer reaches the port register 12 edges after the status packet, and the second
+    // reset pin falls in that cycle
+    status_cycle = writer[stale].reset_status_cycle;
+    while (cycle < status_cycle + 10)
+      @(tick);
+    writer[stale].raw_words.push_back({WORD_INITIAL_CREDIT, 44'h0,
+                                       16'(writer[stale].capacity - writer[stale].held)});
+    @(tick);
+    assert_reset(0.2);
+    note($sformatf("second reset with the stale initial credit word, %0d cycles after the status",
+                   cycle + 1 - status_cycle));
+    wait_cycles(32);
+    release_reset(0.2);
+    while (writer[stale].reset_status_expected)
+      @(tick);
+
+    // a third reset starts with the status packet, its stale answer comes 12 cycles into reset
+    status_cycle = writer[stale].reset_status_cycle;
+    assert_reset(0.2);
+    while (cycle < status_cycle + 10)
+      @(tick);
+    writer[stale].raw_words.push_back({WORD_INITIAL_CREDIT, 44'h0,
+                                       16'(writer[stale].capacity - writer[stale].held)});
+    while (cycle < status_cycle + 32)
+      @(tick);
+    release_reset(0.2);
+    wait_reset_status();
+    write_register(15, REG_MARKER_PERIOD, 32'(line.marker_period));
+    wait_cycles(20);
+    expect_register(stale, REG_TILE_CREDIT, 32'h1FFFF, 32'h0,
+                    "stale initial credit words after back-to-back resets");
+
+    // only the answer to the last status packet counts, and the writer never overflows
+    writer[stale].hold_entries = 1;
+    writer[stale].hold_initial = 0;
+    wait_cycles(12);
+    expect_register(stale, REG_TILE_CREDIT, 32'h1FFFF,
+                    32'h10000 | 32'(writer[stale].capacity - writer[stale].held),
+                    "credit after back-to-back resets");
+    wait_release(1500, release_cycle);
+    while (writer[stale].held < writer[stale].capacity && cycle < release_cycle + 1200)
+      @(tick);
+    wait_cycles(40);
+    if (writer[stale].held != writer[stale].capacity)
+      report_error($sformatf("port %0d writer holds %0d of %0d after back-to-back resets", stale,
+                             writer[stale].held, writer[stale].capacity));
+    expect_register(stale, REG_TILE_CREDIT, 32'h1FFFF, 32'h10000,
+                    "credit used up after back-to-back resets");
+    writer[stale].hold_entries = 0;
+
     wait_cycles(300);
     stop_and_drain();
     check_counts();
@@ -1110,6 +1337,9 @@ module quenda_tb;
     cycle_limit = 15000;
     last_served = -1;
     entries_since_reset = 0;
+    last_drain_cycle = -1;
+    done_rise_cycle = -1;
+    done_level = 0;
 
     seed64 = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     foreach (test[k])
