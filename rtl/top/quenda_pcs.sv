@@ -166,11 +166,27 @@ module quenda_pcs
   logic                       beat_marker_group;
   logic [LANES*WORD_BITS-1:0] beat_message;
   logic [15:0]                marker_period;
+  logic [15:0]                release_period;
+  logic                       released_q;
+
+  // the group count takes the period that held when the lanes were released, since a
+  // write between the release and the first beat would otherwise misplace every marker group
+  always_ff @(posedge clk) begin
+    if (!spine_rst_n) begin
+      released_q <= 1'b0;
+      release_period <= 16'(MARKER_PERIOD_RESET);
+    end else begin
+      released_q <= released;
+      if (released && !released_q) begin
+        release_period <= marker_period;
+      end
+    end
+  end
 
   fec_deinterleave u_fec_deinterleave (
     .clk              (clk),
     .rst_n            (spine_rst_n),
-    .marker_period    (marker_period),
+    .marker_period    (release_period),
     .in_valid         (reorder_valid),
     .in_start         (reorder_start),
     .in_data          (reorder_data),
