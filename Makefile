@@ -1,0 +1,134 @@
+include tools/tools.mk
+-include formal/model.mk
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+LEVELS := pcs_tile quenda_pcs
+STAGES := floorplan pdn place scan
+
+# sources, package first
+RTL_pcs_tile = rtl/pkg/quenda_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+RTL_quenda_pcs = $(RTL_pcs_tile) $(sort $(wildcard rtl/top/*.sv))
+BLACKBOX_pcs_tile :=
+BLACKBOX_quenda_pcs := pcs_tile
+
+# each level's scripts carry the prefix of their level
+PREFIX_pcs_tile := tile
+PREFIX_quenda_pcs := top
+
+# the top reads the tile's abstract, its slow-corner timing view and its chain table; sign-off
+# reads all three views
+TILE_VIEWS := $(BUILD)/pcs_tile/pcs_tile.lef $(foreach role,slow typical fast,$(BUILD)/pcs_tile/pcs_tile_$(role).lib)
+VIEWS_pcs_tile :=
+VIEWS_quenda_pcs := $(TILE_VIEWS)
+SCAN_INPUTS_pcs_tile :=
+SCAN_INPUTS_quenda_pcs := $(BUILD)/pcs_tile/scan.odb
+
+.PHONY: all synth floorplan pdn place scan views pictures units clean FORCE
+all: scan pictures
+
+# content stamps: a stamp is rewritten only when the file's sum changes, so a stage is
+# redone when the content of one of its inputs changes, whatever the file dates say
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+FLOW_COMMON := flow/common.tcl flow/scan_flops.tcl
+HELPERS_pcs_tile :=
+HELPERS_quenda_pcs := flow/port_fences.tcl
+
+# elapsed seconds of a stage go beside its log
+timed = start=$$(date +%s); $(1) > $(2).log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" > $(2).time; \
+	if [ $$status -ne 0 ]; then tail -20 $(2).log; exit $$status; fi
+
+define level_rules
+
+$(BUILD)/$(1)/rtl.md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(RTL_$(1)) | cmp -s - $$@ || md5sum $$(RTL_$(1)) > $$@
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/rtl.md5 $(call stamp,$(SYNTH_SCRIPT) tools/tools.mk constraints/$(1).sdc)
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1)"
+	@export SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(RTL_$(1))" SYNTH_BLACKBOX="$(BLACKBOX_$(1))" \
+		SYNTH_SDC=constraints/$(1).sdc; $$(call timed,$$(SYNTH_CMD),$$(@D)/synth)
+	@grep -m1 -E '^cells ' $$(@D)/results.txt
+
+$(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
+	FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_THREADS=$(PNR_THREADS) \
+	TILE_LEF=$(BUILD)/pcs_tile/pcs_tile.lef TILE_LIB=$(BUILD)/pcs_tile/pcs_tile_slow.lib
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) \
+		$(call stamp,flow/$(PREFIX_$(1))_floorplan.tcl $(FLOW_COMMON) $(HELPERS_$(1)) constraints/$(1).sdc)
+	@echo "floorplan of $(1)"
+	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_floorplan.tcl,$(BUILD)/$(1)/floorplan)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/floorplan.odb $(call stamp,flow/$(PREFIX_$(1))_pdn.tcl $(FLOW_COMMON))
+	@echo "power grid of $(1)"
+	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_pdn.tcl,$(BUILD)/$(1)/pdn)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb \
+		$(call stamp,flow/$(PREFIX_$(1))_place.tcl $(FLOW_COMMON) $(HELPERS_$(1)) constraints/$(1).sdc)
+	@echo "placement of $(1)"
+	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_place.tcl,$(BUILD)/$(1)/place)
+
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/place.odb $(SCAN_INPUTS_$(1)) \
+		$(call stamp,flow/$(PREFIX_$(1))_scan.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	@echo "scan chains of $(1)"
+	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_scan.tcl,$(BUILD)/$(1)/scan)
+
+$(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.odb $(call stamp,flow/picture.tcl)
+	@mkdir -p $$(@D)
+	@echo "picture of $(1) $$*"
+	@export $$($(1)_ENV) PICTURE_DEF=$(BUILD)/$(1)/$$*.def PICTURE_PNG=$$@; \
+		$$(call timed,$$(PICTURE_CMD) flow/picture.tcl,$(BUILD)/$(1)/pictures/$$*)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-scan $(1)-pictures
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-scan: $(BUILD)/$(1)/scan.odb
+$(1)-pictures: $(foreach stage,$(STAGES),$(BUILD)/$(1)/pictures/$(stage).png)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# tile abstract and timing views for the top, from the stitched tile, one corner a session
+$(TILE_VIEWS) &: $(BUILD)/pcs_tile/scan.odb $(call stamp,flow/tile_views.tcl $(FLOW_COMMON) constraints/pcs_tile.sdc)
+	@echo "views of pcs_tile"
+	@export $(pcs_tile_ENV); for corner in SS TT FF; do \
+		export FLOW_CORNER=$$corner; $(call timed,$(PNR_CMD) flow/tile_views.tcl,$(BUILD)/pcs_tile/views_$$corner) || exit 1; \
+	done
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+pdn: $(foreach level,$(LEVELS),$(level)-pdn)
+place: $(foreach level,$(LEVELS),$(level)-place)
+scan: $(foreach level,$(LEVELS),$(level)-scan)
+views: $(TILE_VIEWS)
+pictures: $(foreach level,$(LEVELS),$(level)-pictures)
+
+# unit checks: every tests/units/run_*.sh, and a failure when there is none to run
+UNIT_SCRIPTS = $(sort $(wildcard tests/units/run_*.sh))
+units:
+	@test -n "$(UNIT_SCRIPTS)" || { echo "no unit scripts in tests/units"; exit 1; }
+	@failed=0; for script in $(UNIT_SCRIPTS); do \
+		echo "== $$script"; bash $$script || failed=1; \
+	done; exit $$failed
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(STAMPS)
