@@ -2,7 +2,7 @@ module north_io
   import quenda_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic [TILES-1:0]             rst_n,
 
   input  logic [TILES-1:0]             credit_valid,
   input  logic [TILES*64-1:0]          credit_data,
@@ -36,11 +36,13 @@ module north_io
     credit_word_in <= credit_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_valid_in <= '0;
-    end else begin
-      credit_valid_in <= credit_valid;
+  for (genvar t = 0; t < TILES; t++) begin : g_credit_in
+    always_ff @(posedge clk) begin
+      if (!rst_n[t]) begin
+        credit_valid_in[t] <= 1'b0;
+      end else begin
+        credit_valid_in[t] <= credit_valid[t];
+      end
     end
   end
 
@@ -59,7 +61,7 @@ module north_io
     assign is_request = credit_valid_in[t] && (word_type == WORD_REQUEST) && initial_credit_received[t];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[t]) begin
         initial_credit_received[t] <= 1'b0;
         tile_credit_valid[t] <= 1'b0;
         tile_credit_load[t] <= 1'b0;
@@ -80,9 +82,25 @@ module north_io
       request_word[64*t +: 64] <= word;
     end
 
+    // response register of the port's column, so that the word crosses the die in its own cycle
+    logic        response_here;
+    logic [63:0] response_near;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n[t]) begin
+        response_here <= 1'b0;
+      end else begin
+        response_here <= response_valid && (response_port == 3'(t));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      response_near <= response_word;
+    end
+
     // status packet output registers
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[t]) begin
         reset_status_pending[t] <= 1'b1;
         status_valid[t] <= 1'b0;
         status_data[64*t +: 64] <= '0;
@@ -90,9 +108,9 @@ module north_io
         reset_status_pending[t] <= 1'b0;
         status_valid[t] <= 1'b1;
         status_data[64*t +: 64] <= {STATUS_RESET, 60'd0};
-      end else if (response_valid && (response_port == 3'(t))) begin
+      end else if (response_here) begin
         status_valid[t] <= 1'b1;
-        status_data[64*t +: 64] <= response_word;
+        status_data[64*t +: 64] <= response_near;
       end else begin
         status_valid[t] <= 1'b0;
       end
@@ -105,13 +123,15 @@ module north_io
     drain_data <= drain_data_spine;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_valid_spine <= '0;
-      drain_valid <= '0;
-    end else begin
-      drain_valid_spine <= tile_drain_valid;
-      drain_valid <= drain_valid_spine;
+  for (genvar t = 0; t < TILES; t++) begin : g_drain_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n[t]) begin
+        drain_valid_spine[t] <= 1'b0;
+        drain_valid[t] <= 1'b0;
+      end else begin
+        drain_valid_spine[t] <= tile_drain_valid[t];
+        drain_valid[t] <= drain_valid_spine[t];
+      end
     end
   end
 

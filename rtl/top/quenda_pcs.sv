@@ -33,7 +33,7 @@ module quenda_pcs
   // resets
   logic             spine_rst_n;
   logic             south_rst_n;
-  logic             north_rst_n;
+  logic [TILES-1:0] north_rst_n;
   logic             east_rst_n;
   logic [TILES-1:0] tile_rst_n;
 

@@ -5,7 +5,7 @@ module reset_sync
   input  logic             rst_n,
   output logic             spine_rst_n,
   output logic             south_rst_n,
-  output logic             north_rst_n,
+  output logic [TILES-1:0] north_rst_n,
   output logic             east_rst_n,
   output logic [TILES-1:0] tile_rst_n
 );
@@ -24,11 +24,11 @@ module reset_sync
     root_rst_n <= synced_rst_n;
   end
 
-  // one copy per region
+  // one copy per region, and one per north port, since the north band is as wide as the die
   always_ff @(posedge clk) begin
     spine_rst_n <= root_rst_n;
     south_rst_n <= root_rst_n;
-    north_rst_n <= root_rst_n;
+    north_rst_n <= {TILES{root_rst_n}};
     east_rst_n <= root_rst_n;
     tile_rst_n <= {TILES{root_rst_n}};
   end

@@ -8,7 +8,7 @@ module control_reset_tb;
 
   logic             spine_rst_n;
   logic             south_rst_n;
-  logic             north_rst_n;
+  logic [TILES-1:0] north_rst_n;
   logic             east_rst_n;
   logic [TILES-1:0] tile_rst_n;
 
@@ -36,11 +36,11 @@ module control_reset_tb;
   endtask
 
   function automatic logic all_regions();
-    return spine_rst_n && south_rst_n && north_rst_n && east_rst_n && (&tile_rst_n);
+    return spine_rst_n && south_rst_n && (&north_rst_n) && east_rst_n && (&tile_rst_n);
   endfunction
 
   function automatic logic no_region();
-    return !spine_rst_n && !south_rst_n && !north_rst_n && !east_rst_n && !(|tile_rst_n);
+    return !spine_rst_n && !south_rst_n && !(|north_rst_n) && !east_rst_n && !(|tile_rst_n);
   endfunction
 
   // counts clock edges from an asynchronous change of the pin until every region follows

@@ -59,7 +59,7 @@ module control_tb;
   logic [TILES-1:0]             tile_bist_done;
   logic [TILES*10-1:0]          tile_bist_fail;
 
-  north_io u_north_io (.*);
+  north_io u_north_io (.rst_n({TILES{rst_n}}), .*);
 
   config_decoder u_config_decoder (.*);
 
