@@ -132,3 +132,31 @@ units:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(STAMPS)
+
+# own checks that sign-off does not make
+.PHONY: checks check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests check
+checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests
+
+check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
+	scripts/check_floorplan.sh pcs_tile $(BUILD)/pcs_tile/scan.def
+	scripts/check_floorplan.sh quenda_pcs $(BUILD)/quenda_pcs/scan.def
+
+check-slvt: $(BUILD)/pcs_tile/synth/pcs_tile.v $(BUILD)/quenda_pcs/synth/quenda_pcs.v
+	python3 scripts/check_slvt.py $(BUILD)/quenda_pcs/synth/quenda_pcs.v $(BUILD)/pcs_tile/synth/pcs_tile.v
+
+check-macro-slack: $(BUILD)/pcs_tile/scan.odb
+	CHECK_LEVEL=pcs_tile CHECK_DEF=$(BUILD)/pcs_tile/scan.def timeout 900 \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_macro_slack.tcl
+
+check-drain-latency:
+	SIMULATOR="$(SIM_CMD)" scripts/check_drain_latency.sh
+
+check-reset-x:
+	SIMULATOR="$(SIM_CMD)" scripts/check_reset_x.sh 32
+
+check-tests:
+	SIMULATOR="$(SIM_CMD)" tests/checks/run_check_tests.sh
+
+# the test command: every check that a landing must pass
+check:
+	tests/check.sh

@@ -70,8 +70,22 @@ capture  ``fakeram7_256x32``     2         16     one per bank: entry bits 287:2
 =======  ======================  ========  =====  ===========================================
 
 The sizing parameter ``OFFSETS_PER_CYCLE`` takes 10, 16, 20, 40 or 80 and is 80 in this design.
-A lane locks within 80 / ``OFFSETS_PER_CYCLE`` marker periods. The estimated size is about
-36,000 cells per tile and 36,000 cells of the top's own.
+A lane locks within 80 / ``OFFSETS_PER_CYCLE`` marker periods.
+
+The plan estimated about 36,000 cells per tile and 36,000 of the top's own. The first synthesis
+of the complete RTL corrects these figures.
+
+===========  ============  ===========  ===============================================
+level        cells         registers    note
+===========  ============  ===========  ===============================================
+pcs_tile     20,870        7,257        at ``OFFSETS_PER_CYCLE`` = 80, its largest value
+quenda_pcs   85,795        30,272       own logic, the tiles as black boxes
+whole        about 253,000              before scan, clock tree and hold cells
+===========  ============  ===========  ===============================================
+
+The tile cannot come nearer its estimate, because 80 is the largest value of the sizing
+parameter. The top's own logic is mostly pipeline registers of the block bus, the north band, the
+lane reorder and the framer, which the period needs.
 
 
 Line format
@@ -566,9 +580,11 @@ east    ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``bist_start``,
         ``bist_done``, ``bist_fail``
 ======  ====================================================================
 
-The outline follows from the tile at 62% utilization and the spine height. With the bands and
-channels this gives tiles of about 170 x 120 um, an estimate that rests on the abstract SRAM
-views. The spine height is set by its horizontal wiring. About 2,400 wires cross the centre
+The outline follows from the tile at 62% utilization and the spine height. Utilization counts
+the cells, a reserve for the SRAM hold cells and the macros over the tile's core, because a core
+sized by the cells alone (143 x 93 um) cannot hold the 84 um macros with channels that reach a
+tap. The tile is 170.2 x 110.2 um and the die 718.8 x 360.7 um with a spine of 124.4 um, figures
+that rest on the abstract SRAM views. The spine height is set by its horizontal wiring. About 2,400 wires cross the centre
 (five slots of about 282 bits outward, 640 lane bits inward, and the tiles' control, register and
 BIST wires). M4 and M6 at the usual routing adjustment and with the power straps give about 20
 tracks per um, so about 110 um is needed. The first top global route confirms it from the

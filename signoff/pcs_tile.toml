@@ -31,21 +31,17 @@ sdc = ["constraints/pcs_tile.sdc"]
 name = "shift"
 sdc = ["constraints/pcs_tile.sdc"]
 
-# tile budgets: the top owns 40% ahead of every tile input and 65% after every tile output
-[[timing.port]]
-name = "*"
-modes = ["func", "bist"]
-input_pct = [0, 40]
-output_pct = [0, 65]
-
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# tile budgets: the top owns 40% ahead of every tile input and 65% after every tile output
 [[timing.port]]
 name = "*"
+input_pct = [0, 40]
+output_pct = [0, 65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -2,6 +2,9 @@ include = "signoff/quenda_pcs.limits.toml"
 design = "designs/quenda_pcs.json"
 patience = 4
 
+[vars]
+tile_views = "build/pcs_tile/views"
+
 [files]
 synth = "build/quenda_pcs/synth/quenda_pcs.v"
 def = "build/quenda_pcs/final.def"
@@ -9,9 +12,9 @@ gds = "build/quenda_pcs/final.gds"
 
 [[macro]]
 name = "pcs_tile"
-lef = "build/pcs_tile/views/pcs_tile.lef"
+lef = "$tile_views/pcs_tile.lef"
 gds = "build/pcs_tile/final.gds"
-lib = { slow = "build/pcs_tile/views/pcs_tile_slow.lib", typical = "build/pcs_tile/views/pcs_tile_typical.lib", fast = "build/pcs_tile/views/pcs_tile_fast.lib" }
+lib = { slow = "$tile_views/pcs_tile_slow.lib", typical = "$tile_views/pcs_tile_typical.lib", fast = "$tile_views/pcs_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -36,6 +39,28 @@ sdc = ["constraints/quenda_pcs.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/quenda_pcs.sdc"]
+
+# the east-band BIST outputs are also held to half of the period in func and bist
+[[timing.port]]
+name = ["bist_done", "bist_fail"]
+modes = ["func", "bist"]
+output_pct = [0, 50]
+
+# functional ports keep their budgets in shift, at the shift period
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "credit_*"
+modes = ["shift"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name = ["drain_*", "status_*"]
+modes = ["shift"]
+output_pct = [0, 65]
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV, 20 ps setup and 8 ps hold uncertainty, scan flops in place and ideal clocks until a
+clock tree is built. Slack is in ps, area in um2 of placed standard cells. A dash means the
+stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`synth_first`
+     - 67a4842
+     - pcs_tile
+     - synthesis
+     - -31 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 10,646 (20,870 cells)
+   * - :doc:`synth_first`
+     - 67a4842
+     - quenda_pcs
+     - synthesis
+     - -63 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 14,128 (85,795 cells)
+   * - :doc:`place_first`
+     - 67a4842
+     - pcs_tile
+     - placement
+     - +43.2
+     - 0
+     - +6.8
+     - -
+     - -
+     - 11,722
+   * - :doc:`place_first`
+     - 67a4842
+     - quenda_pcs
+     - placement
+     - -105.7
+     - -11,008
+     - +18.1
+     - -
+     - -
+     - -
+   * - :doc:`place_north_reset`
+     - 9cd0fbe
+     - quenda_pcs
+     - placement
+     - +25.4
+     - 0
+     - +18.6
+     - -
+     - -
+     - 171,317 (tiles included)
