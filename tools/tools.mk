@@ -17,3 +17,6 @@ PNR_CMD = $(LAYPNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # pictures: OpenROAD itself, which reads the DEF (the router's database format differs)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
+
+# four-state simulation for the own checks
+SIM_CMD ?= poppy sim --threads 2 --build-threads 2
