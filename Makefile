@@ -33,7 +33,7 @@ VIEWS_quenda_pcs := $(TILE_VIEWS)
 SCAN_INPUTS_pcs_tile :=
 SCAN_INPUTS_quenda_pcs := $(BUILD)/pcs_tile/scan.odb
 
-.PHONY: all synth floorplan pdn place scan views pictures units clean FORCE
+.PHONY: all synth floorplan pdn place scan views pictures units equiv clean FORCE
 all: scan pictures
 
 # content stamps: a stamp is rewritten only when the file's sum changes, so a stage is
@@ -121,6 +121,7 @@ place: $(foreach level,$(LEVELS),$(level)-place)
 scan: $(foreach level,$(LEVELS),$(level)-scan)
 views: $(TILE_VIEWS)
 pictures: $(foreach level,$(LEVELS),$(level)-pictures)
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
 # unit checks: every tests/units/run_*.sh, and a failure when there is none to run
 UNIT_SCRIPTS = $(sort $(wildcard tests/units/run_*.sh))

@@ -35,6 +35,8 @@ function_job=$!
 step model python3 -m pytest -q model -p no:cacheprovider
 step model_vectors python3 model/gen_vectors.py --check
 step flow make all views PNR_THREADS=8 SYNTH_THREADS=8
+step equiv make equiv
+step equiv_bad_input tests/cases/equiv_one_gate.sh
 step early_pcs_tile signoff run signoff/pcs_tile.toml --early build/pcs_tile/scan.def -j 4 \
     --out build/signoff/ci_pcs_tile.early
 step early_quenda_pcs signoff run signoff/quenda_pcs.toml --early build/quenda_pcs/scan.def \
