@@ -28,7 +28,13 @@ package line_generator_pkg;
     int swing_length [LANES];
     bit filler_only [LANES];
     bit corrupt_markers [LANES];
+    int corrupt_count [LANES];
+    bit bad_inverse [LANES];
+    bit gap_after_marker [LANES];
     int stall_cycles [LANES];
+    bit decoys;
+    bit false_markers;
+    int false_count [LANES];
     int invalid_permille;
     int control_percent;
 
@@ -55,12 +61,18 @@ package line_generator_pkg;
     longint marker_cycle [LANES];
     int markers_sent [LANES];
     int marker_word_index [LANES];
+    longint marker_history [LANES][$];
+    bit gap_pending [LANES];
 
     // record of the sent blocks, one per scrambled block in stream order
     logic [264:0] expected [$];
     logic [3:0] expected_tag [$];
     bit start_candidate [$];
     int invalid_blocks;
+
+    // message bits the next group must carry on the line
+    logic [20559:0] forced_mask;
+    logic [20559:0] forced_value;
 
     function new(logic [63:0] seed);
       random_state = seed ^ 64'h9E37_79B9_7F4A_7C15;
@@ -75,6 +87,8 @@ package line_generator_pkg;
       words_made = 0;
       cycle = 0;
       invalid_blocks = 0;
+      decoys = 1;
+      false_markers = 1;
       for (int lane = 0; lane < LANES; lane++) begin
         source_lane[lane] = lane;
         bit_offset[lane] = 0;
@@ -83,6 +97,11 @@ package line_generator_pkg;
         swing_length[lane] = 200;
         filler_only[lane] = 0;
         corrupt_markers[lane] = 0;
+        corrupt_count[lane] = 0;
+        bad_inverse[lane] = 0;
+        gap_after_marker[lane] = 0;
+        gap_pending[lane] = 0;
+        false_count[lane] = 0;
         stall_cycles[lane] = 0;
         deviation[lane] = 0;
         accumulator[lane] = 0;
@@ -131,6 +150,14 @@ package line_generator_pkg;
         start_delay[lane] = max_delay > 0 ? random_below(max_delay + 1) : 0;
         accumulator[lane] = random_below(472);
       end
+    endfunction
+
+    // first marker a lane sent at or after a cycle, -1 if none yet
+    function longint first_marker_after(int lane, longint from_cycle);
+      foreach (marker_history[lane][k])
+        if (marker_history[lane][k] >= from_cycle)
+          return marker_history[lane][k];
+      return -1;
     endfunction
 
     function int physical_of_logical(int logical);
@@ -182,28 +209,82 @@ package line_generator_pkg;
         invalid_blocks++;
       end
 
-      expected.push_back(reverse_transcode(plain));
-      expected_tag.push_back(4'(physical_of_logical(block_logical_lane(index))));
-      start_candidate.push_back(marker_group && index == MARKER_BLOCKS);
       return plain;
     endfunction
 
-    function logic [256:0] scramble(logic [256:0] plain);
+    function void record_block(logic [256:0] plain, int index, bit marker_group);
+      expected.push_back(reverse_transcode(plain));
+      expected_tag.push_back(4'(physical_of_logical(block_logical_lane(index))));
+      start_candidate.push_back(marker_group && index == MARKER_BLOCKS);
+    endfunction
+
+    // Scrambles a block and, where a line bit is forced, picks the plain bit that gives it. The
+    // header, mask and kept type nibble are left alone so that the block keeps its form. Returns
+    // the line bits above the plain bits.
+    function logic [513:0] scramble_forced(logic [256:0] plain, int base);
       logic [256:0] line;
+      int nibble_low;
+      nibble_low = -1;
+      if (!plain[0]) begin
+        nibble_low = 5;
+        for (int j = 3; j >= 0; j--)
+          if (!plain[1 + j])
+            nibble_low = 64 * j + 5;
+      end
       for (int n = 0; n < BLOCK_BITS; n++) begin
-        line[n] = plain[n] ^ scrambler[38] ^ scrambler[57];
+        if (forced_mask[base + n] && n > 4 && !(n >= nibble_low && n < nibble_low + 4)) begin
+          line[n] = forced_value[base + n];
+          plain[n] = line[n] ^ scrambler[38] ^ scrambler[57];
+        end else begin
+          line[n] = plain[n] ^ scrambler[38] ^ scrambler[57];
+        end
         scrambler = {scrambler[56:0], line[n]};
       end
-      return line;
+      return {line, plain};
+    endfunction
+
+    // A lane's own marker with CM0..CM2 inverted, placed in the data of a normal group at lane
+    // bit 80 * word + shift, on every other lane only, so that each block keeps random symbols
+    // and stays unique. Each lane walks through all 80 shifts in 80 false markers. All 24 bits
+    // are inverted because a few of them may fall on block headers, which are not forced.
+    function void place_false_markers();
+      forced_mask = '0;
+      forced_value = '0;
+      for (int k = 0; k < 5; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int word;
+          int shift;
+          logic [119:0] marker;
+          if ((lane + k + groups_made) % 2 != 0)
+            continue;
+          word = 1 + 3 * k;
+          shift = (23 * false_count[lane] + 37 * lane) % 80;
+          false_count[lane]++;
+          marker = marker_bits(lane);
+          marker[23:0] = ~marker[23:0];
+          for (int m = 0; m < 120; m++) begin
+            int lane_bit;
+            int position;
+            int n;
+            lane_bit = 80 * word + shift + m;
+            position = 128 * (lane_bit / 80) + 16 * ((lane_bit % 80) / 10) + lane;
+            n = 10 * position + lane_bit % 10;
+            forced_mask[n] = 1'b1;
+            forced_value[n] = marker[m];
+          end
+        end
+      end
     endfunction
 
     function void make_group();
       logic [20559:0] message;
       bit marker_group;
+      bit before_marker;
       int first_block;
       int slot;
 
       marker_group = groups_since_marker == 0;
+      before_marker = groups_since_marker + 1 >= marker_period;
       first_block = marker_group ? MARKER_BLOCKS : 0;
       message = '0;
 
@@ -217,9 +298,16 @@ package line_generator_pkg;
         end
       end
 
-      // scrambled blocks
-      for (int i = first_block; i < GROUP_BLOCKS; i++)
-        message[257*i +: 257] = scramble(next_block(i, marker_group));
+      // scrambled blocks, false markers in normal groups
+      forced_mask = '0;
+      if (false_markers && !marker_group)
+        place_false_markers();
+      for (int i = first_block; i < GROUP_BLOCKS; i++) begin
+        logic [513:0] both;
+        both = scramble_forced(next_block(i, marker_group), 257 * i);
+        message[257*i +: 257] = both[513:257];
+        record_block(both[256:0], i, marker_group);
+      end
 
       // symbols to lanes, random parity
       for (int t = 0; t < GROUP_WORDS; t++) begin
@@ -234,6 +322,20 @@ package line_generator_pkg;
             else
               words[lane][slot][10*j +: 10] = 10'(random64());
           end
+        end
+      end
+
+      // Decoys in the parity of the last word before a marker word: CM3..CM5 with wrong CM0..CM2
+      // in front. A search that compares only half of the common bits takes the decoy and is
+      // still checking the lane code when the true marker passes.
+      if (decoys && before_marker) begin
+        slot = (words_made + GROUP_WORDS - 1) % WORD_RING;
+        for (int lane = 0; lane < LANES; lane++) begin
+          int start;
+          start = lane < 8 ? 10 : 0;
+          words[lane][slot][start+32 +: 24] = MARKER_CM_HIGH;
+          if (words[lane][slot][start +: 24] == MARKER_CM_LOW)
+            words[lane][slot][start] = ~words[lane][slot][start];
         end
       end
 
@@ -258,6 +360,16 @@ package line_generator_pkg;
 
       valid_allowed = deviation[lane] + 47 <= BAND_HIGH;
       invalid_allowed = deviation[lane] - 425 >= BAND_LOW && invalid_run[lane] < 2;
+
+      // invalid cycle right after the word that carries a marker's first bit, within the bound
+      if (gap_pending[lane]) begin
+        gap_pending[lane] = 0;
+        if (invalid_allowed) begin
+          deviation[lane] -= 425;
+          invalid_run[lane]++;
+          return 0;
+        end
+      end
 
       case (pattern[lane])
         PATTERN_EARLY:
@@ -318,10 +430,18 @@ package line_generator_pkg;
               marker_cycle[lane] = cycle;
               markers_sent[lane]++;
               marker_word_index[lane] = word_read[lane];
+              marker_history[lane].push_back(cycle);
+              gap_pending[lane] = gap_after_marker[lane];
             end
             word = words[source_lane[lane]][slot];
-            if (marker_word[slot] && corrupt_markers[lane])
+            if (marker_word[slot] && (corrupt_markers[lane] || corrupt_count[lane] > 0))
               word[23:0] = ~word[23:0];
+            if (marker_word[slot] && corrupt_count[lane] > 0)
+              corrupt_count[lane]--;
+
+            // UM3..UM5 no longer the complement of UM0..UM2
+            if (bad_inverse[lane] && marker_word[(slot + WORD_RING - 1) % WORD_RING])
+              word[16] = ~word[16];
             bit_buffer[lane][buffered_bits[lane] +: 80] = word;
             buffered_bits[lane] += WORD_BITS;
             word_read[lane]++;

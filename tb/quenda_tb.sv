@@ -97,8 +97,8 @@ module quenda_tb;
   // a stopped clock ends the run too
   initial begin
     wait (setup_done);
-    #(period_ns * 20000.0);
-    $display("BENCH FAIL watchdog: run %s still going after 20,000 periods", test);
+    #(period_ns * 35000.0);
+    $display("BENCH FAIL watchdog: run %s still going after 35,000 periods", test);
     $finish;
   end
 
@@ -331,6 +331,85 @@ module quenda_tb;
     end
   endtask
 
+  // every writer idle, then each tile's CREDIT equals what its writer counts
+  task automatic check_credits();
+    longint limit;
+    bit busy;
+    limit = cycle + 3000;
+    busy = 1;
+    while (busy && cycle < limit) begin
+      busy = 0;
+      for (int port = 0; port < TILES; port++)
+        if (writer[port].held > 0 || writer[port].freed > 0 || writer[port].raw_words.size() > 0)
+          busy = 1;
+      @(tick);
+    end
+    wait_cycles(40);
+    for (int port = 0; port < TILES; port++)
+      expect_register(port, REG_TILE_CREDIT, 32'h1FFFF, 32'h10000 | 32'(writer[port].credit),
+                      $sformatf("tile %0d CREDIT against its writer", port));
+  endtask
+
+  // Lanes lock on the first marker they send after a cycle. Lock status is polled, and a lane
+  // still unlocked 60 cycles after that marker has missed it.
+  task automatic check_first_lock(longint from_cycle, string what);
+    logic [31:0] value;
+    logic [LANES-1:0] reported;
+    longint limit;
+    longint asked;
+    limit = cycle + 1000;
+    reported = '0;
+    value = '0;
+    while (value[15:0] != 16'hFFFF && cycle < limit) begin
+      asked = cycle;
+      read_register(15, REG_LOCK_STATUS, value);
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint marker_at;
+        marker_at = line.first_marker_after(lane, from_cycle);
+        if (!value[lane] && !reported[lane] && marker_at >= 0 && asked > marker_at + 60) begin
+          report_error($sformatf("%s: lane %0d not locked %0d cycles after its marker of cycle %0d",
+                                 what, lane, asked - marker_at, marker_at));
+          reported[lane] = 1;
+        end
+      end
+    end
+    if (value[15:0] != 16'hFFFF)
+      report_error($sformatf("%s: lock status %h after 1,000 cycles", what, value));
+  endtask
+
+  // corrupt the CM0..CM2 bytes of the same next markers on every lane
+  task automatic corrupt_next_markers(int count, output int first_marker);
+    int lowest;
+    int highest;
+    do begin
+      @(tick);
+      lowest = line.markers_sent[0];
+      highest = line.markers_sent[0];
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (line.markers_sent[lane] < lowest)
+          lowest = line.markers_sent[lane];
+        if (line.markers_sent[lane] > highest)
+          highest = line.markers_sent[lane];
+      end
+    end while (lowest != highest);
+    for (int lane = 0; lane < LANES; lane++)
+      line.corrupt_count[lane] = count;
+    first_marker = lowest + 1;
+  endtask
+
+  // every lane has sent a given marker, plus some cycles
+  task automatic wait_marker_sent(int number, int extra);
+    bit all;
+    do begin
+      @(tick);
+      all = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (line.markers_sent[lane] < number)
+          all = 0;
+    end while (!all);
+    wait_cycles(extra);
+  endtask
+
   task automatic check_capture(int allowed_missing);
     int missing;
     missing = board.missing_blocks(1);
@@ -387,6 +466,7 @@ module quenda_tb;
     if (rate < 4200)
       report_error($sformatf("%0d blocks per 1,000 cycles, line rate at G = 16 is 4,211", rate));
     check_counts();
+    check_credits();
     check_capture(0);
     $display("FIGURE blocks_per_kcycle %0d", rate);
     $display("FIGURE blocks_dropped %0d", drops);
@@ -404,10 +484,12 @@ module quenda_tb;
       if (round == 1)
         for (int lane = 0; lane < LANES; lane++)
           line.source_lane[lane] = LANES - 1 - lane;
+      // half the lanes leave an invalid cycle right after each marker's first word
       for (int lane = 0; lane < LANES; lane++) begin
         line.bit_offset[lane] = 16 * round + lane;
         line.started[lane] = 0;
-        line.pattern[lane] = PATTERN_SWING;
+        line.gap_after_marker[lane] = (lane + round) % 2 == 0;
+        line.pattern[lane] = line.gap_after_marker[lane] ? PATTERN_EARLY : PATTERN_SWING;
       end
       if (round == 0)
         start_up(40);
@@ -416,6 +498,7 @@ module quenda_tb;
         wait_cycles(40);
         start_up(0);
       end
+      check_first_lock(cycle + 10, $sformatf("round %0d", round));
       wait_release(1500, release_cycle);
 
       // lane codes and lane map
@@ -495,6 +578,37 @@ module quenda_tb;
     read_register(15, REG_RESTART_COUNT, value);
     if (value != 0)
       report_error($sformatf("RESTART_COUNT %0d at 80 ns skew within the bound", value));
+
+    // one bad marker, then two in a row, on every lane: lock and release hold
+    for (int count = 1; count <= 2; count++) begin
+      int first_bad;
+      corrupt_next_markers(count, first_bad);
+      note($sformatf("markers %0d to %0d bad on every lane", first_bad, first_bad + count - 1));
+      wait_marker_sent(first_bad + count - 1, 100);
+      expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
+                      $sformatf("lock after %0d bad markers in a row", count));
+      expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, 32'h0,
+                      $sformatf("restart after %0d bad markers in a row", count));
+      wait_marker_sent(first_bad + count, 100);
+    end
+
+    // the third bad marker in a row loses lock on every lane until the next marker
+    begin
+      int first_bad;
+      corrupt_next_markers(3, first_bad);
+      note($sformatf("markers %0d to %0d bad on every lane", first_bad, first_bad + 2));
+      wait_marker_sent(first_bad, 100);
+      expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF, "lock after one of three bad markers");
+      wait_marker_sent(first_bad + 1, 100);
+      expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF, "lock after two of three bad markers");
+      wait_marker_sent(first_bad + 2, 40);
+      expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h0, "lock after three bad markers in a row");
+      read_register(15, REG_RESTART_COUNT, value);
+      if (value == 0)
+        report_error("RESTART_COUNT 0 after three bad markers in a row");
+      wait_release(1500, release_cycle);
+      wait_cycles(300);
+    end
     stop_and_drain();
     check_counts();
     check_capture(0);
@@ -651,6 +765,14 @@ module quenda_tb;
     wait_cycles(10);
     expect_register(3, REG_TILE_CREDIT, 32'h1FFFF, 32'h100C8, "initial credit of 200");
 
+    // a large credit, then a return that saturates the counter
+    writer[3].raw_words.push_back({WORD_INITIAL_CREDIT, 44'h0, 16'hF0A5});
+    wait_cycles(8);
+    expect_register(3, REG_TILE_CREDIT, 32'h1FFFF, 32'h1F0A5, "initial credit of F0A5");
+    writer[3].raw_words.push_back({WORD_CREDIT_RETURN, 44'h0, 16'h0F6A});
+    wait_cycles(8);
+    expect_register(3, REG_TILE_CREDIT, 32'h1FFFF, 32'h1FFFF, "credit return beyond FFFF");
+
     // a second initial credit loads
     writer[3].raw_words.push_back({WORD_INITIAL_CREDIT, 44'h0, 16'd150});
     writer[3].credit = 150;
@@ -771,6 +893,12 @@ module quenda_tb;
     expect_error_status(2, 4'h0, TARGET_TOP, REG_ID, 32'h0, "opcode 0");
     expect_error_status(4, OPCODE_READ, 4'h9, REG_ID, 32'h0, "unknown target");
     expect_error_status(4, OPCODE_READ, 4'h3, 8'h40, 32'h0, "unknown tile address");
+    for (int tile = 0; tile < TILES; tile++) begin
+      expect_error_status(tile, OPCODE_READ, 4'(tile), 8'h05, 32'h0,
+                          $sformatf("tile %0d address 05", tile));
+      expect_error_status(7 - tile, OPCODE_READ, 4'(tile), 8'hFF, 32'h0,
+                          $sformatf("tile %0d address FF", tile));
+    end
     expect_error_status(5, OPCODE_WRITE, 4'h6, REG_TILE_ID, 32'h1, "write to a tile register");
     expect_error_status(6, OPCODE_WRITE, TARGET_TOP, REG_MARKER_PERIOD, 32'd15, "MARKER_PERIOD 15");
     expect_register(15, REG_MARKER_PERIOD, 32'hFFFF, 32'd16, "MARKER_PERIOD after a refused write");
@@ -969,11 +1097,35 @@ module quenda_tb;
       report_error($sformatf("%0d starts seen, expected 4", board.epoch_base.size()));
   endtask
 
+  task automatic check_fault_results(logic [7:0] failing_tiles, string what);
+    logic [31:0] value;
+    read_register(15, REG_BIST, value);
+    if (value[15:8] != failing_tiles || !value[2] || !value[0] || value[1])
+      report_error($sformatf("%s: BIST register %h, expected tiles %h failing", what, value,
+                             failing_tiles));
+    for (int tile = 0; tile < TILES; tile++)
+      expect_register(tile, REG_TILE_BIST, 32'h7FF,
+                      (tile == 7 ? 32'h400 : 32'h0) | (tile == 0 ? 32'h7FE : 32'h0) | 32'h1,
+                      $sformatf("%s: tile %0d BIST", what, tile));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+      report_error($sformatf("%s: BIST pins done %b fail %b with faulty macros", what, bist_done,
+                             bist_fail));
+  endtask
+
   task automatic run_bist_fault();
     logic [31:0] value;
     logic [63:0] status;
     longint start_cycle;
     longint run_length;
+    string zero_fault;
+    int zero_bit;
+
+    // stuck-at-1 on tile 7 macro 9, and one bit stuck at 0 in every macro of tile 0
+    if (!$value$plusargs("sram_fault_zero=%s", zero_fault))
+      report_error("run needs +sram_fault_zero=u_tile_0");
+    if (!$value$plusargs("sram_fault_zero_bit=%d", zero_bit))
+      zero_bit = 0;
+    note($sformatf("stuck-at-0 fault on %s bit %0d", zero_fault, zero_bit));
 
     line_enabled = 0;
     start_up(40);
@@ -997,13 +1149,7 @@ module quenda_tb;
                     "capture idle during a pin-started run");
     start_bist_packet(5, 1, "packet start during a pin-started run");
     wait_bist(4000, value);
-    if (value[15:8] != 8'h80 || !value[2])
-      report_error($sformatf("forced failure: BIST register %h, expected tile 7 failing", value));
-    for (int tile = 0; tile < TILES; tile++)
-      expect_register(tile, REG_TILE_BIST, 32'h7FF, tile == 7 ? 32'h401 : 32'h1,
-                      $sformatf("tile %0d BIST with macro 9 of tile 7 faulty", tile));
-    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
-      report_error($sformatf("BIST pins done %b fail %b with a faulty macro", bist_done, bist_fail));
+    check_fault_results(8'h81, "pin-started run");
     bist_pin = 0;
     wait_cycles(20);
 
@@ -1016,8 +1162,7 @@ module quenda_tb;
     if (value[0] || value[2])
       report_error($sformatf("a new BIST run did not clear done and fail: register %h", value));
     wait_bist(4000, value);
-    if (value[15:8] != 8'h80)
-      report_error($sformatf("second run: BIST register %h", value));
+    check_fault_results(8'h81, "second run");
     access(0, OPCODE_READ, TARGET_TOP, REG_ID, 32'h0, status);
     run_length = done_rise_cycle - start_cycle;
     note($sformatf("packet-started run: done %0d cycles after the status packet", run_length));
@@ -1033,8 +1178,30 @@ module quenda_tb;
     if (done_rise_cycle - start_cycle != run_length)
       report_error($sformatf("done %0d cycles after the start with a second start in the run, %0d without",
                              done_rise_cycle - start_cycle, run_length));
-    if (value[15:8] != 8'h80)
-      report_error($sformatf("third run: BIST register %h", value));
+    check_fault_results(8'h81, "third run");
+
+    // a reset in the middle of a run leaves no result behind, and a new run completes
+    start_bist_packet(3, 1, "capture idle, fourth run");
+    wait_cycles(900);
+    expect_register(15, REG_BIST, 32'h7, 32'h2, "BIST running before the reset");
+    assert_reset(0.4);
+    wait_cycles(32);
+    release_reset(0.4);
+    wait_reset_status();
+    wait_cycles(20);
+    expect_register(15, REG_BIST, 32'hFF07, 32'h0, "BIST register after a reset in a run");
+    expect_register(15, REG_LOCK_STATUS, 32'h40000, 32'h0, "BIST running after a reset in a run");
+    for (int tile = 0; tile < TILES; tile++)
+      expect_register(tile, REG_TILE_BIST, 32'h7FF, 32'h0,
+                      $sformatf("tile %0d BIST after a reset in a run", tile));
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      report_error($sformatf("BIST pins done %b fail %b after a reset in a run", bist_done,
+                             bist_fail));
+    write_register(15, REG_CONTROL, 32'h0);
+    wait_idle(500);
+    start_bist_packet(2, 1, "capture idle after a reset in a run");
+    wait_bist(4000, value);
+    check_fault_results(8'h81, "run after a reset in a run");
   endtask
 
   task automatic run_resets();
@@ -1147,6 +1314,22 @@ module quenda_tb;
     stop_and_drain();
     check_counts();
     check_capture(0);
+
+    // reset while the second bank of every tile fills, then both banks of every tile fill again
+    write_register(15, REG_CONTROL, 32'h1);
+    wait_release(1500, release_cycle);
+    wait_cycles(750);
+    assert_reset(0.3);
+    note("reset with the second banks part full");
+    wait_cycles(32);
+    release_reset(0.3);
+    wait_reset_status();
+    write_register(15, REG_MARKER_PERIOD, 32'(line.marker_period));
+    wait_release(1500, release_cycle);
+    wait_cycles(1150);
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
   endtask
 
   task automatic run_flush();
@@ -1182,6 +1365,7 @@ module quenda_tb;
     wait_cycles(120);
     stop_and_drain();
     check_counts();
+    check_credits();
     check_capture(0);
     if (board.error_entries == 0)
       report_error("no transcoding error entry seen");
@@ -1199,7 +1383,22 @@ module quenda_tb;
     late = 7;
     line.start_delay[late] = 118;
     line.pattern[late] = PATTERN_LATE;
+
+    // UM3..UM5 not the complement of UM0..UM2 on every lane: no lane locks
+    for (int lane = 0; lane < LANES; lane++)
+      line.bad_inverse[lane] = 1;
     start_up(40);
+    for (int poll = 0; poll < 30; poll++) begin
+      wait_cycles(20);
+      read_register(15, REG_LOCK_STATUS, value);
+      if (value[16:0] != 0) begin
+        report_error($sformatf("lock status %h with UM3..UM5 not inverted", value));
+        break;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      line.bad_inverse[lane] = 0;
+
     wait_release(1500, release_cycle);
     wait_cycles(200);
 
@@ -1334,7 +1533,7 @@ module quenda_tb;
     model_firsts = 0;
     model_highest = -1;
     cycle = 0;
-    cycle_limit = 15000;
+    cycle_limit = 30000;
     last_served = -1;
     entries_since_reset = 0;
     last_drain_cycle = -1;

@@ -9,6 +9,7 @@ module fakeram7_256x32 (
 
   logic [31:0]  memory [256];
   logic         stuck_bit;
+  logic [31:0]  stuck_zero;
 
   // fault injection by instance name
   function automatic string name_characters(string text);
@@ -35,11 +36,22 @@ module fakeram7_256x32 (
     return 1'b0;
   endfunction
 
+  // +sram_fault_zero sticks read bit N at 0, N from +sram_fault_zero_bit (default 0)
   initial begin
     string fault_text;
+    int zero_bit;
     stuck_bit = 1'b0;
+    stuck_zero = '0;
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
       stuck_bit = holds_text(name_characters($sformatf("%m")), name_characters(fault_text));
+    end
+    if (!$value$plusargs("sram_fault_zero_bit=%d", zero_bit)) begin
+      zero_bit = 0;
+    end
+    if ($value$plusargs("sram_fault_zero=%s", fault_text)) begin
+      if (holds_text(name_characters($sformatf("%m")), name_characters(fault_text))) begin
+        stuck_zero[zero_bit % 32] = 1'b1;
+      end
     end
   end
 
@@ -49,7 +61,7 @@ module fakeram7_256x32 (
       if ($isunknown(addr_in)) begin
         rd_out <= 'x;
       end else begin
-        rd_out <= memory[addr_in] | {{31{1'b0}}, stuck_bit};
+        rd_out <= (memory[addr_in] | {{31{1'b0}}, stuck_bit}) & ~stuck_zero;
       end
     end else if (ce_in !== 1'b0 && we_in !== 1'b1) begin
       rd_out <= 'x;

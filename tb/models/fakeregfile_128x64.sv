@@ -12,6 +12,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
   logic        stuck_bit;
+  logic [63:0] stuck_zero;
 
   // fault injection by instance name
   function automatic string name_characters(string text);
@@ -38,11 +39,22 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // +sram_fault_zero sticks read bit N at 0, N from +sram_fault_zero_bit (default 0)
   initial begin
     string fault_text;
+    int zero_bit;
     stuck_bit = 1'b0;
+    stuck_zero = '0;
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
       stuck_bit = holds_text(name_characters($sformatf("%m")), name_characters(fault_text));
+    end
+    if (!$value$plusargs("sram_fault_zero_bit=%d", zero_bit)) begin
+      zero_bit = 0;
+    end
+    if ($value$plusargs("sram_fault_zero=%s", fault_text)) begin
+      if (holds_text(name_characters($sformatf("%m")), name_characters(fault_text))) begin
+        stuck_zero[zero_bit % 64] = 1'b1;
+      end
     end
   end
 
@@ -73,7 +85,7 @@ module fakeregfile_128x64 (
       if ($isunknown(raddr_in)) begin
         rdata_out <= 'x;
       end else begin
-        rdata_out <= memory[raddr_in] | {63'd0, stuck_bit};
+        rdata_out <= (memory[raddr_in] | {63'd0, stuck_bit}) & ~stuck_zero;
       end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;
