@@ -89,9 +89,11 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - Until release each lane restarts its write address at every marker beat, and the top
        releases only when all 16 flags fall within the release window.
      - ``+test=offsets`` and ``+test=skew`` (reset inside the skew window, lanes locking in
-       different periods); tile bench ``+test=lanes`` at 80 offsets per cycle. A lock at 10
-       offsets per cycle is not covered yet, because ``OFFSETS_PER_CYCLE`` is a package
-       constant of 80 and the benches take no parameter override.
+       different periods); tile bench ``+test=lanes`` at 80 offsets per cycle. The lane path's
+       unit bench (``tests/units/run_lane_path.sh``) locks one lane at every offset with 10, 16,
+       20, 40 and 80 offsets per cycle. Lanes of the whole design locking in different periods
+       at 10 offsets per cycle is not covered, because ``OFFSETS_PER_CYCLE`` is a package
+       constant of 80 and the top testbench takes no parameter override.
    * - R8
      - The lane input budget added to 115% of the period (40% outside, 18% for buffer and wire,
        60% in the tile) and failed flat timing by about 124 ps.
