@@ -85,7 +85,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb \
 	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_place.tcl,$(BUILD)/$(1)/place)
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/place.odb $(SCAN_INPUTS_$(1)) \
-		$(call stamp,flow/$(PREFIX_$(1))_scan.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+		$(call stamp,flow/$(PREFIX_$(1))_scan.tcl flow/scan_stitch.tcl $(FLOW_COMMON) constraints/$(1).sdc)
 	@echo "scan chains of $(1)"
 	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_scan.tcl,$(BUILD)/$(1)/scan)
 
@@ -136,7 +136,8 @@ clean:
 
 # own checks that sign-off does not make
 .PHONY: checks check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests check
-checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests
+.PHONY: check-scan check-scan-shift-top
+checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-scan check-tests
 
 check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 	scripts/check_floorplan.sh pcs_tile $(BUILD)/pcs_tile/scan.def
@@ -154,6 +155,19 @@ check-drain-latency:
 
 check-reset-x:
 	SIMULATOR="$(SIM_CMD)" scripts/check_reset_x.sh 32
+
+# chains of both levels, and a shift through every chain of the tile; the whole top's shift runs
+# on its own target, since it simulates 36 chains of about 2,450 flops across nine netlists
+check-scan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
+	python3 scripts/check_scan_chains.py $(BUILD)/pcs_tile/scan.v --top pcs_tile --chains 4
+	python3 scripts/check_scan_chains.py $(BUILD)/quenda_pcs/scan.v --top quenda_pcs --chains 36 \
+		--block pcs_tile=$(BUILD)/pcs_tile/scan.v:4
+	SIMULATOR="$(SIM_CMD)" scripts/scan_shift_sim.sh pcs_tile 4 $(BUILD)/pcs_tile/scan_chains.tsv \
+		$(BUILD)/pcs_tile/scan.v
+
+check-scan-shift-top: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
+	SIMULATOR="$(SIM_CMD)" scripts/scan_shift_sim.sh quenda_pcs 36 $(BUILD)/quenda_pcs/scan_chains.tsv \
+		$(BUILD)/quenda_pcs/scan.v $(BUILD)/pcs_tile/scan.v
 
 check-tests:
 	SIMULATOR="$(SIM_CMD)" tests/checks/run_check_tests.sh

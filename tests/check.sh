@@ -46,6 +46,7 @@ step check_slvt make check-slvt
 step check_macro_slack make check-macro-slack
 step check_drain_latency make check-drain-latency
 step check_reset_x make check-reset-x
+step check_scan make check-scan
 step check_tests make check-tests
 step units make units
 

@@ -73,5 +73,29 @@ run_case reset_x_short fail 'control outputs unknown after a reset of 2 cycles' 
 run_case reset_x pass '' scripts/check_reset_x.sh 32
 run_case reset_x_no_simulator fail 'SIMULATOR does not name' env -u SIMULATOR scripts/check_reset_x.sh 32
 
+# scan chains
+scan_check() {
+  python3 scripts/check_scan_chains.py "$@"
+}
+scan_shift() {
+  name=$1
+  shift
+  env SCAN_SIM_DIR="$cases/$name" scripts/scan_shift_sim.sh "$@"
+}
+run_case scan_good pass '' scan_check tests/cases/scan_case_good.v --top scan_case --chains 4
+run_case scan_broken fail 'chain 2: broken after chain2_flop2' scan_check tests/cases/scan_case_broken.v --top scan_case --chains 4
+run_case scan_unbalanced fail 'chain lengths 4 to 8 differ' scan_check tests/cases/scan_case_unbalanced.v --top scan_case --chains 4
+run_case scan_sync_end fail 'chain 1 ends on the synchronizer first stage' scan_check tests/cases/scan_case_sync_end.v --top scan_case --chains 4
+run_case scan_orphan fail '1 scan flops on no chain' scan_check tests/cases/scan_case_orphan.v --top scan_case --chains 4
+run_case scan_top_good pass '' scan_check tests/cases/scan_case_top_good.v --top scan_case_top --chains 5 --block scan_case=tests/cases/scan_case_good.v:4
+run_case scan_top_no_latch fail 'chain 1: no lockup latch' scan_check tests/cases/scan_case_top_no_latch.v --top scan_case_top --chains 5 --block scan_case=tests/cases/scan_case_good.v:4
+run_case scan_missing fail 'cannot read' scan_check "$cases/no_such_netlist.v" --top scan_case --chains 4
+run_case scan_shift_good pass '' scan_shift scan_shift_good scan_case 4 tests/cases/scan_case_lengths.tsv tests/cases/scan_case_good.v
+run_case scan_shift_broken fail 'chain 2: length 6, 65 of 65 bits wrong' scan_shift scan_shift_broken scan_case 4 tests/cases/scan_case_lengths.tsv tests/cases/scan_case_broken.v
+run_case scan_shift_top_good pass '' scan_shift scan_shift_top_good scan_case_top 5 tests/cases/scan_case_top_lengths.tsv tests/cases/scan_case_top_good.v tests/cases/scan_case_good.v
+run_case scan_shift_missing fail 'missing input' scan_shift scan_shift_missing scan_case 4 tests/cases/scan_case_lengths.tsv "$cases/no_such_netlist.v"
+run_case scan_shift_no_simulator fail 'SIMULATOR is not set' env -u SIMULATOR SCAN_SIM_DIR="$cases/scan_shift_nosim" \
+  scripts/scan_shift_sim.sh scan_case 4 tests/cases/scan_case_lengths.tsv tests/cases/scan_case_good.v
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
