@@ -156,8 +156,8 @@ check-drain-latency:
 check-reset-x:
 	SIMULATOR="$(SIM_CMD)" scripts/check_reset_x.sh 32
 
-# chains of both levels, and a shift through every chain of the tile; the whole top's shift runs
-# on its own target, since it simulates 36 chains of about 2,450 flops across nine netlists
+# chains of both levels, and a shift through every chain of each level
+check-scan: check-scan-shift-top
 check-scan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 	python3 scripts/check_scan_chains.py $(BUILD)/pcs_tile/scan.v --top pcs_tile --chains 4
 	python3 scripts/check_scan_chains.py $(BUILD)/quenda_pcs/scan.v --top quenda_pcs --chains 36 \
