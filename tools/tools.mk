@@ -38,3 +38,6 @@ equiv-pcs_tile: pcs_tile-$(EQUIV_STAGE_pcs_tile)
 equiv-quenda_pcs: quenda_pcs-$(EQUIV_STAGE_quenda_pcs)
 equiv-pcs_tile equiv-quenda_pcs: equiv-%:
 	@EQUIV_RTL="$(RTL_$*)" EQUIV_BLACKBOX="$(BLACKBOX_$*)" $(EQUIV_CMD) $* build/$*/$(EQUIV_NETLIST_$(EQUIV_STAGE_$*))
+
+# laypnr options of its own for the clock tree stages
+export FLOW_HOOKS := tools/route_hooks.tcl
