@@ -25,16 +25,17 @@ BLACKBOX_quenda_pcs := pcs_tile
 PREFIX_pcs_tile := tile
 PREFIX_quenda_pcs := top
 
-# the top reads the tile's abstract, its slow-corner timing view and its chain table; sign-off
-# reads all three views
-TILE_VIEWS := $(BUILD)/pcs_tile/pcs_tile.lef $(foreach role,slow typical fast,$(BUILD)/pcs_tile/pcs_tile_$(role).lib)
+# the top reads the routed tile's abstract, its slow-corner timing view and its chain table;
+# sign-off reads all three timing views
+TILE_FINAL_VIEWS := $(BUILD)/pcs_tile/views/pcs_tile.lef \
+	$(foreach role,slow typical fast,$(BUILD)/pcs_tile/views/pcs_tile_$(role).lib)
 VIEWS_pcs_tile :=
-VIEWS_quenda_pcs := $(TILE_VIEWS)
+VIEWS_quenda_pcs := $(TILE_FINAL_VIEWS)
 SCAN_INPUTS_pcs_tile :=
-SCAN_INPUTS_quenda_pcs := $(BUILD)/pcs_tile/scan.odb
+SCAN_INPUTS_quenda_pcs := $(BUILD)/pcs_tile/scan.odb $(TILE_FINAL_VIEWS)
 
 .PHONY: all synth floorplan pdn place scan views pictures units equiv clean FORCE
-all: scan pictures
+all: pcs_tile-gds pcs_tile-eco views scan pictures
 
 # content stamps: a stamp is rewritten only when the file's sum changes, so a stage is
 # redone when the content of one of its inputs changes, whatever the file dates say
@@ -68,7 +69,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/rtl.md5 $(call stamp,$(SYNTH_SCRIPT) t
 
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
 	FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_THREADS=$(PNR_THREADS) \
-	TILE_LEF=$(BUILD)/pcs_tile/pcs_tile.lef TILE_LIB=$(BUILD)/pcs_tile/pcs_tile_slow.lib
+	TILE_LEF=$(BUILD)/pcs_tile/views/pcs_tile.lef TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) \
 		$(call stamp,flow/$(PREFIX_$(1))_floorplan.tcl $(FLOW_COMMON) $(HELPERS_$(1)) constraints/$(1).sdc)
@@ -107,19 +108,85 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# tile abstract and timing views for the top, from the stitched tile, one corner a session
-$(TILE_VIEWS) &: $(BUILD)/pcs_tile/scan.odb $(call stamp,flow/tile_views.tcl $(FLOW_COMMON) constraints/pcs_tile.sdc)
-	@echo "views of pcs_tile"
+# stages after placement: clock tree, routing, GDS, ECO and the routed tile's views
+PYTHON_EXE ?= python3
+ROUTE_COMMON := flow/corners.tcl scripts/clock_report.tcl tools/route_hooks.tcl
+
+# the top times the tile by the views of the routed tile and balances against its clock report
+CTS_INPUTS_pcs_tile :=
+CTS_INPUTS_quenda_pcs := $(TILE_FINAL_VIEWS) $(BUILD)/pcs_tile/final.odb
+ROUTE_ENV_pcs_tile :=
+ROUTE_ENV_quenda_pcs := TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_pcs_tile :=
+GDS_LEFS_quenda_pcs := $(BUILD)/pcs_tile/views/pcs_tile.lef
+GDS_BLOCKS_pcs_tile :=
+GDS_BLOCKS_quenda_pcs := pcs_tile=$(BUILD)/pcs_tile/final.gds
+
+define route_rules
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/scan.odb $(CTS_INPUTS_$(1)) \
+		$(call stamp,flow/$(PREFIX_$(1))_cts.tcl $(ROUTE_COMMON) constraints/$(1).sdc)
+	@echo "clock tree of $(1)"
+	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_cts.tcl,$(BUILD)/$(1)/cts)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cts.odb $(call stamp,flow/$(PREFIX_$(1))_route.tcl $(ROUTE_COMMON))
+	@echo "routing of $(1)"
+	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_route.tcl,$(BUILD)/$(1)/route)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(GDS_LEFS_$(1)) $(if $(GDS_BLOCKS_$(1)),$(BUILD)/pcs_tile/final.gds) \
+		$(call stamp,scripts/merge_gds.py)
+	@echo "GDS of $(1)"
+	@$$(call timed,$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(1) \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(GDS_LEFS_$(1)) --gds $(KIT_GDS) \
+		$(if $(GDS_BLOCKS_$(1)),--block $(GDS_BLOCKS_$(1))) --allow-empty 'fake.*' --out $$@,$(BUILD)/$(1)/gds)
+
+$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb $(call stamp,flow/$(PREFIX_$(1))_eco.tcl $(ROUTE_COMMON))
+	@echo "ECO of $(1)"
+	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_eco.tcl,$(BUILD)/$(1)/eco)
+
+$(BUILD)/$(1)/pictures/congestion.png: $(BUILD)/$(1)/final.odb $(call stamp,scripts/congestion_map.py)
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/$(1)/groute.def \
+		--report $(BUILD)/$(1)/route_congestion.rpt --out $$@
+
+.PHONY: $(1)-cts $(1)-route $(1)-gds $(1)-eco
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/pictures/congestion.png \
+	$(foreach stage,cts groute final,$(BUILD)/$(1)/pictures/$(stage).png)
+$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-eco: $(BUILD)/$(1)/final_eco.odb
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# tile abstract and timing views from the routed tile, one corner a session
+$(TILE_FINAL_VIEWS) &: $(BUILD)/pcs_tile/final.odb $(call stamp,flow/tile_final_views.tcl $(FLOW_COMMON) constraints/pcs_tile.sdc)
+	@echo "routed views of pcs_tile"
 	@export $(pcs_tile_ENV); for corner in SS TT FF; do \
-		export FLOW_CORNER=$$corner; $(call timed,$(PNR_CMD) flow/tile_views.tcl,$(BUILD)/pcs_tile/views_$$corner) || exit 1; \
+		export FLOW_CORNER=$$corner; $(call timed,$(PNR_CMD) flow/tile_final_views.tcl,$(BUILD)/pcs_tile/final_views_$$corner) || exit 1; \
 	done
+	@cp $(BUILD)/pcs_tile/scan_chains.tsv $(BUILD)/pcs_tile/views/scan_chains.tsv
+
+.PHONY: cts route gds eco final-views
+cts: $(foreach level,$(LEVELS),$(level)-cts)
+route: $(foreach level,$(LEVELS),$(level)-route)
+gds: $(foreach level,$(LEVELS),$(level)-gds)
+eco: $(foreach level,$(LEVELS),$(level)-eco)
+final-views: $(TILE_FINAL_VIEWS)
+
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 pdn: $(foreach level,$(LEVELS),$(level)-pdn)
 place: $(foreach level,$(LEVELS),$(level)-place)
 scan: $(foreach level,$(LEVELS),$(level)-scan)
-views: $(TILE_VIEWS)
+views: $(TILE_FINAL_VIEWS)
 pictures: $(foreach level,$(LEVELS),$(level)-pictures)
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 

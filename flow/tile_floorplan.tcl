@@ -129,6 +129,7 @@ foreach lane $lanes orientation {R0 MY} {
         place_memory $inst $x $y $orientation
     }
     set x [expr {$x + $w}]
+    if {$orientation eq "R0"} { set x [expr {$x + 0.054}] }
 }
 set x [expr {$x + $channel}]
 
@@ -166,22 +167,5 @@ foreach inst [$block getInsts] {
 # rows around the memories, with taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
-
-# every pin on the spine edge (south in R0), the lanes and the clock at its centre
-set centre [expr {$width / 2.0}]
-set lane_pins [get_ports {rx_data[*] rx_valid[*] dsk_release dsk_read dsk_data[*] dsk_valid dsk_marker[*]
-    lane_locked[*] lane_code[*] word_written[*] marker_beat[*]}]
-set_io_pin_constraint -pin_names $lane_pins \
-    -region bottom:[format %.3f [expr {$centre - 0.12 * $width}]]-[format %.3f [expr {$centre + 0.12 * $width}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-    -region bottom:[format %.3f [expr {$centre - 2.0}]]-[format %.3f [expr {$centre + 2.0}]]
-set other_pins {}
-foreach port [get_ports *] {
-    if {[lsearch -exact $lane_pins $port] < 0 && [get_full_name $port] ni {clk rst_n}} {
-        lappend other_pins $port
-    }
-}
-set_io_pin_constraint -pin_names $other_pins -region bottom:*
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0
 
 save_stage floorplan

@@ -32,4 +32,23 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# pins go in after the grid, so that none lands on an M5 strap. every pin is on the spine edge
+# (south in R0), the lanes and the clock at its centre
+set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDefUnits])}]
+set centre [expr {$width / 2.0}]
+set lane_pins [get_ports {rx_data[*] rx_valid[*] dsk_release dsk_read dsk_data[*] dsk_valid dsk_marker[*]
+    lane_locked[*] lane_code[*] word_written[*] marker_beat[*]}]
+set_io_pin_constraint -pin_names $lane_pins \
+    -region bottom:[format %.3f [expr {$centre - 0.12 * $width}]]-[format %.3f [expr {$centre + 0.12 * $width}]]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+    -region bottom:[format %.3f [expr {$centre - 2.0}]]-[format %.3f [expr {$centre + 2.0}]]
+set other_pins {}
+foreach port [get_ports *] {
+    if {[lsearch -exact $lane_pins $port] < 0 && [get_full_name $port] ni {clk rst_n}} {
+        lappend other_pins $port
+    }
+}
+set_io_pin_constraint -pin_names $other_pins -region bottom:*
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1.0
+
 save_stage pdn

@@ -31,11 +31,11 @@ source $platform/openRoad/make_tracks.tcl
 # 2c+1 in the north row. rows of the tiles start on the row grid.
 proc column_x {column} {
     global tile_width channel
-    expr {0.054 * round($column * ($tile_width + $channel) / 0.054)}
+    expr {0.432 * round($column * ($tile_width + $channel) / 0.432)}
 }
 
 set south_y [expr {0.27 * ceil($band / 0.27)}]
-set north_y [expr {0.27 * floor(($height - $band - $tile_height) / 0.27)}]
+set north_y [expr {2.16 * floor(($height - $band - $tile_height) / 2.16)}]
 for {set column 0} {$column < 4} {incr column} {
     set x [column_x $column]
     foreach tile [list [expr {2 * $column}] [expr {2 * $column + 1}]] y [list $south_y $north_y] \
@@ -103,7 +103,13 @@ for {set port 0} {$port < 8} {incr port} {
 # east edge: scan and memory test
 set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_out[*] scan_en test_mode bist_start bist_done bist_fail}] \
     -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+set excludes {}
+for {set strap 2.0} {$strap < $width} {set strap [expr {$strap + 10.8}]} {
+    foreach edge {top bottom} {
+        lappend excludes -exclude $edge:[format %.3f [expr {max(0.0, $strap - 0.6)}]]-[format %.3f [expr {$strap + 2.3}]]
+    }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 {*}$excludes
 
 # the registers at the ports, and the inverters between them and the pins, are fenced into
 # their edge's band, and each north port's into the stretch above its pins. the north ports

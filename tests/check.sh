@@ -34,13 +34,15 @@ function_job=$!
 
 step model python3 -m pytest -q model -p no:cacheprovider
 step model_vectors python3 model/gen_vectors.py --check
-step flow make all views PNR_THREADS=8 SYNTH_THREADS=8
+step flow make all PNR_THREADS=8 SYNTH_THREADS=8
 step equiv make equiv
 step equiv_bad_input tests/cases/equiv_one_gate.sh
+step routed_pcs_tile signoff run signoff/pcs_tile.toml --only routing,slack -j 4 \
+    --out build/signoff/ci_pcs_tile_routed
 step early_pcs_tile signoff run signoff/pcs_tile.toml --early build/pcs_tile/scan.def -j 4 \
     --out build/signoff/ci_pcs_tile.early
-step early_quenda_pcs signoff run signoff/quenda_pcs.toml --early build/quenda_pcs/scan.def \
-    -D tile_views=build/pcs_tile -j 4 --out build/signoff/ci_quenda_pcs.early
+step early_quenda_pcs signoff run signoff/quenda_pcs.toml --early build/quenda_pcs/scan.def -j 4 \
+    --out build/signoff/ci_quenda_pcs.early
 step check_floorplan make check-floorplan
 step check_slvt make check-slvt
 step check_macro_slack make check-macro-slack

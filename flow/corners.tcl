@@ -1,0 +1,58 @@
+set platform $::env(PLATFORM_DIR)
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set memory_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
+set_thread_count $::env(FLOW_THREADS)
+
+# the stages after placement time the slow, typical and fast corners together, so that
+# repairs see setup at the slow one and hold at the fast one
+set corner_tags {slow SS typical TT fast FF}
+define_corners {*}[dict keys $corner_tags]
+dict for {role tag} $corner_tags {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro $memory_masters {
+        read_liberty -corner $role $platform/lib/NLDM/$macro.lib
+    }
+    if {$level eq "quenda_pcs"} {
+        read_liberty -corner $role [string map [list _slow.lib _$role.lib] $::env(TILE_LIB)]
+    }
+}
+
+proc load_stage {stage} {
+    global build platform
+    read_db $build/$stage.odb
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+    set_dont_use {*xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# time, area and cell count of a stage, for its log
+proc stage_summary {} {
+    set block [ord::get_db_block]
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        incr cells
+    }
+    puts "summary: cells $cells (no macros, taps or fill)"
+    report_design_area
+    foreach role [dict keys $::corner_tags] {
+        report_checks -path_delay min_max -scenes $role -format end -group_path_count 1 -digits 1
+    }
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+}
