@@ -46,8 +46,8 @@ $(STAMPS)/%.md5: FORCE
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 FLOW_COMMON := flow/common.tcl flow/scan_flops.tcl
-HELPERS_pcs_tile :=
-HELPERS_quenda_pcs := flow/port_fences.tcl
+EXTRA_SCRIPTS_pcs_tile :=
+EXTRA_SCRIPTS_quenda_pcs := flow/port_fences.tcl
 
 # elapsed seconds of a stage go beside its log
 timed = start=$$(date +%s); $(1) > $(2).log 2>&1; status=$$?; \
@@ -72,7 +72,7 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sd
 	TILE_LEF=$(BUILD)/pcs_tile/views/pcs_tile.lef TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) \
-		$(call stamp,flow/$(PREFIX_$(1))_floorplan.tcl $(FLOW_COMMON) $(HELPERS_$(1)) constraints/$(1).sdc)
+		$(call stamp,flow/$(PREFIX_$(1))_floorplan.tcl $(FLOW_COMMON) $(EXTRA_SCRIPTS_$(1)) constraints/$(1).sdc)
 	@echo "floorplan of $(1)"
 	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_floorplan.tcl,$(BUILD)/$(1)/floorplan)
 
@@ -81,7 +81,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/floorplan.odb $(call stamp,flow/$(PREFIX_$(
 	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_pdn.tcl,$(BUILD)/$(1)/pdn)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb \
-		$(call stamp,flow/$(PREFIX_$(1))_place.tcl $(FLOW_COMMON) $(HELPERS_$(1)) constraints/$(1).sdc)
+		$(call stamp,flow/$(PREFIX_$(1))_place.tcl $(FLOW_COMMON) $(EXTRA_SCRIPTS_$(1)) constraints/$(1).sdc)
 	@echo "placement of $(1)"
 	@export $$($(1)_ENV); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_place.tcl,$(BUILD)/$(1)/place)
 
