@@ -70,3 +70,43 @@ stage did not produce that figure.
      - -
      - -
      - 171,317 (tiles included)
+   * - :doc:`scan_stitch`
+     - 9b926e5
+     - both
+     - scan stitching
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36 chains of 2,453 or 2,454 flops
+   * - :doc:`route_tile`
+     - 181b1c1 (before the fix)
+     - pcs_tile
+     - detailed route
+     - +14.1 (estimate)
+     - 0
+     - +11.2
+     - 0
+     - 1,008
+     - 12,101
+   * - :doc:`route_tile`
+     - b172818
+     - pcs_tile
+     - detailed route, sign-off routing and slack
+     - +14.9
+     - 0
+     - +3.0
+     - 0
+     - 5 (router), 0 (sign-off)
+     - 12,101
+   * - :doc:`route_top_trial`
+     - b172818 with a copy of the floorplan scripts
+     - quenda_pcs
+     - detailed route, extracted
+     - -93.0
+     - -38,904
+     - +1.1
+     - 0
+     - 0
+     - 174,351 (tiles included)

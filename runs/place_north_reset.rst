@@ -1,6 +1,6 @@
-==========================================
+=========================================
 Top placement after the north reset split
-==========================================
+=========================================
 
 Commit 9cd0fbe gives each north port its own reset register in ``reset_sync`` and a register in
 its column for the status response in ``north_io``. Status packets leave one cycle later, which

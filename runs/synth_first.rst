@@ -1,6 +1,6 @@
-===============================
+==============================
 First synthesis of both levels
-===============================
+==============================
 
 Both levels were synthesized at full size from the complete RTL at commit 67a4842, with the
 three Vt flavours mixed at the slow corner and every register kept.

@@ -14,30 +14,33 @@ and scan. The chip carries two instances, one for each direction of the link.
 The top after placement: eight tiles in two rows, the spine between them, port bands along the
 north, south and east edges (run `place_north_reset` in runs/).
 
-**Not signed off.** Both levels are synthesized and placed at full size. Clock trees, routing,
-GDS and the whole sign-off run are not done yet. The figures below come from commit 9cd0fbe
-unless a row names another.
+**Not signed off.** Both levels are synthesized, placed and scan-stitched at full size, and the
+tile is routed with sign-off's routing and slack checks passing. The top has been routed only in
+a trial, which misses setup by 93 ps. The whole sign-off run has not been made at either level.
+The figures below come from commit b172818 unless a row names another run.
 
 ## Targets
 
 | target | limit | measured | where |
 |---|---|---|---|
-| throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | bench `+test=workload`, sign-off bench check |
-| blocks dropped while credits hold | 0 | 0 | bench `+test=workload` |
-| setup, func, SS with OCV, tile | 0 ps | +43.2 ps, placement, ideal clocks | runs/place_first.rst |
-| setup, func, SS with OCV, top | 0 ps | +25.4 ps, placement, ideal clocks | runs/place_north_reset.rst |
-| hold at FF, bist and shift modes, flat timing | 0 ps | not run (no clock tree yet) | open |
-| setup slack at macro pins | at least 30 ps | 141 ps in the tile, placement, ideal clocks | `make check-macro-slack` |
+| throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
+| blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
+| setup, tile, every mode and corner, extracted | 0 ps | +14.9 ps | runs/route_tile.rst (sign-off slack) |
+| hold, tile, every mode and corner, extracted | 0 ps | +3.0 ps | runs/route_tile.rst (sign-off slack) |
+| setup, top, SS, extracted | 0 ps | -93.0 ps in a trial route | runs/route_top_trial.rst |
+| flat timing across both levels | 0 ps | not run | open |
+| setup slack at macro pins | at least 30 ps | 141 ps in the tile at placement (ideal clocks); not yet on the routed tile | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
 | SLVT share | at most 28% | 4.0% at synthesis (flat) | `make check-slvt` |
-| scan chains | 36, lengths within 10% | stitching in progress | open |
-| BIST through packets, names a failing macro | every macro | all 80, 2,593 cycles (RTL) | bench `+test=bist`, `+test=bist_fault` |
+| scan chains | 36, lengths within 10% | 36 of 2,453 or 2,454 flops (0.04%), shift through every chain passes | runs/scan_stitch.rst, `make check-scan` |
+| BIST through packets, names a failing macro | every macro | all 80, 2,593 cycles (RTL) | `+test=bist`, `+test=bist_fault` |
 | routed flat BIST simulation | under 50,000 cycles | not run | open |
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | not routed | open |
+| routing layers | tiles M6, top M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top not routed in the flow | runs/route_tile.rst |
 | static IR drop | 2% per rail (1.4% top, 0.6% tile) | not run | open |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 23 of 30 | signoff/pending |
 | tile size | about 36,000 cells (plan) | 20,870 at synthesis | runs/synth_first.rst |
 | top size, own logic | about 36,000 cells (plan) | 85,795 at synthesis | runs/synth_first.rst |
 
@@ -46,25 +49,30 @@ unless a row names another.
 Closed: the specification (doc/specification.rst), the interface reference
 (doc/interface.rst) and the review table (doc/design_review.rst); the Python reference model;
 two Murphi models (`make model`, outside CI); the complete RTL; the self-checking top testbench
-and the tile testbench; the sign-off command's lock, design and bench checks at both levels;
-constraints for the three modes; synthesis, floorplan, power grid and placement of both levels
-within the period at the slow corner with ideal clocks.
+and the tile testbench; sign-off's lock, design, bench and mutant checks of the tile, and lock,
+design and bench of the top; constraints for the three modes; synthesis, floorplan, power grid,
+placement and scan stitching of both levels; equivalence of the stitched netlists with the RTL;
+the tile's clock tree, routing, GDS merge and routed views, with sign-off's routing and slack
+checks passing on it.
 
-Open: mutant scores (both levels below the bar, listed in signoff/pending), scan stitching, clock
-trees, routing, GDS, tile views from the routed tile, flat timing, IR drop, the routed BIST
-simulation and every sign-off check that needs a routed layout. Cases that no run covers yet are
-marked in doc/design_review.rst. signoff/pending lists each open sign-off item with its figure.
+Open: the top's mutant score (23 of 30); the top's clock tree, routing and timing; flat timing;
+IR drop; the routed BIST simulation; macro-pin slack on routed layouts; and every other sign-off
+check of a whole run (gate simulation, DRC, LVS, power, clocks, electrical at the top).
+signoff/pending lists each open sign-off item with its figure, and doc/design_review.rst marks
+the review cases that no run covers yet.
 
 ## Use
 
 The test command is `make check` (tests/check.sh). It runs the model's tests, the flow at full
-size through scan stitching and the tile views, the sign-off command's function checks and
-early runs on both levels, the project's own checks and the unit benches, and closes with a line
+size (both levels through scan stitching, the tile through routing), the equivalence check,
+sign-off's routing and slack checks on the routed tile, its function checks and early runs on
+both levels, the project's own checks and the unit benches, and closes with a line
 `N passed, M failed`.
 
 | command | what it does |
 |---|---|
-| `make` | synthesis, floorplan, power grid, placement, scan stitching and pictures of both levels |
+| `make` | both levels through scan stitching, and the tile through clock tree, routing, GDS and its routed views |
+| `make quenda_pcs-route` | the top's clock tree and routing (`-cts`, `-route`, `-gds`, `-eco` for either level) |
 | `make pcs_tile-place` | one stage of one level (`-synth`, `-floorplan`, `-pdn`, `-place`, `-scan`, `-pictures`) |
 | `make views` | the tile's abstract and its timing views, one corner a session |
 | `make units` | the unit benches in tests/units |
