@@ -56,9 +56,10 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - ``scan_en`` live in shift, only ``test_mode`` held. East outputs constrained in every
        mode, ``scan_out`` by a written exception that keeps hold. ``bist_start`` bounded as an
        asynchronous input in bist.
-     - Sign-off early and full runs in all three modes with no unconstrained endpoint; the scan
-       shift simulation through every chain. Not covered yet, because no complete sign-off run
-       is recorded and the scan simulation needs the stitched netlist.
+     - Sign-off early runs of both levels in all three modes pass with no unconstrained
+       endpoint (``make check``); sign-off slack on the routed tile passes in all three modes;
+       the shift simulation passes through all 36 chains (``make check-scan``). A whole
+       sign-off run of the top is not recorded yet.
    * - R5
      - A reset in mid-traffic loses or invents credits because the writer is not reset, and a
        request outstanding at the reset never gets its status packet.
@@ -114,10 +115,13 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        multiplexer give about 49 ps at FF, so about 1,200 inputs a tile need three to five delay
        cells, with no room planned.
      - medium
-     - Macro clock pins on the leaf buffers of their input registers, room for hold cells
-       beside each macro's pin edge, cells counted in the tile's size.
-     - Tile hold at FF after clock tree synthesis and routing; cell count and utilization in
-       the run table. Not covered yet, because no routed tile run is recorded.
+     - Room for hold cells beside each macro's pin edge, cells counted in the tile's size. The
+       plan hung the macro clock pins on the leaf buffers of their input registers; in layout
+       that clocked them 70 to 93 ps late, so they now hang on a small tree of their own about
+       50 ps ahead of the registers, and their inputs need no hold cells.
+     - Sign-off slack on the routed tile at every corner, hold +3.0 ps (the run record of the
+       tile's routing). Flat timing, which reads hold inside a block a few ps worse, is not
+       run yet.
    * - R11
      - Repeating the bus at W/4 for columns 0 and 1 runs it twice over column 1, about 3,650
        wires against about 2,900 tracks.

@@ -602,10 +602,11 @@ worst cut carries about 2,400 wires.
 Inside the tile the macros stand at the edge away from the pins, with their pin edges facing the
 logic. The lane logic and the deskew regfiles sit on the path from the lane pins to the spine
 edge, and the capture pipeline between the block-bus pins and the capture macros. Each SRAM
-input needs 50 ps of hold at every corner (its view has one table), so the macro clock pins hang
-on the leaf buffers of their input registers, and room is left beside each macro's pin edge for
-three to five delay cells an input, about 1,200 inputs a tile. These cells count in the tile's
-size.
+input needs 50 ps of hold at every corner (its view has one table). The macro clock pins hang on
+a small tree of their own, fed from the clock pin, that reaches them about 50 ps ahead of the
+registers, so the macro inputs need no delay cells. Hanging them on the leaf buffers of their
+input registers clocked them 70 to 93 ps late in layout. Room is still left beside each macro's
+pin edge for delay cells, which count in the tile's size.
 
 
 Clock distribution
