@@ -80,7 +80,7 @@ level        cells         registers    note
 ===========  ============  ===========  ===============================================
 pcs_tile     20,870        7,257        at ``OFFSETS_PER_CYCLE`` = 80, its largest value
 quenda_pcs   85,795        30,272       own logic, the tiles as black boxes
-whole        about 253,000              before scan, clock tree and hold cells
+whole        253,000                    about, before scan, clock tree and hold cells
 ===========  ============  ===========  ===============================================
 
 The tile cannot come nearer its estimate, because 80 is the largest value of the sizing
