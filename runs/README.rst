@@ -110,3 +110,13 @@ stage did not produce that figure.
      - 0
      - 0
      - 174,351 (tiles included)
+   * - :doc:`route_top`
+     - 1461045
+     - quenda_pcs
+     - detailed route, extracted by the router
+     - -79.0
+     - -17,309
+     - -10.9
+     - 0
+     - 0
+     - 173,794 (tiles included)

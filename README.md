@@ -15,9 +15,11 @@ The top after placement: eight tiles in two rows, the spine between them, port b
 north, south and east edges (run `place_north_reset` in runs/).
 
 **Not signed off.** Both levels are synthesized, placed and scan-stitched at full size, and the
-tile is routed with sign-off's routing and slack checks passing. The top has been routed only in
-a trial, which misses setup by 93 ps. The whole sign-off run has not been made at either level.
-The figures below come from commit b172818 unless a row names another run.
+tile is routed with sign-off's routing and slack checks passing. The top routes with no router
+marker but misses setup by 79 ps and hold by 10.9 ps at the north band's credit registers. The
+whole sign-off run has not been made at either level.
+The figures below come from commit b172818 unless a row names another run; the top's routing
+figures come from commit 1461045.
 
 ## Targets
 
@@ -27,7 +29,7 @@ The figures below come from commit b172818 unless a row names another run.
 | blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
 | setup, tile, every mode and corner, extracted | 0 ps | +14.9 ps | runs/route_tile.rst (sign-off slack) |
 | hold, tile, every mode and corner, extracted | 0 ps | +3.0 ps | runs/route_tile.rst (sign-off slack) |
-| setup, top, SS, extracted | 0 ps | -93.0 ps in a trial route | runs/route_top_trial.rst |
+| setup and hold, top, SS, extracted by the router | 0 ps | setup -79.0 ps, hold -10.9 ps | runs/route_top.rst |
 | flat timing across both levels | 0 ps | not run | open |
 | setup slack at macro pins | at least 30 ps | 141 ps in the tile at placement (ideal clocks); not yet on the routed tile | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
@@ -38,7 +40,7 @@ The figures below come from commit b172818 unless a row names another run.
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top not routed in the flow | runs/route_tile.rst |
+| routing layers | tiles M6, top M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top routed with no router marker, not yet checked by sign-off | runs/route_tile.rst, runs/route_top.rst |
 | static IR drop | 2% per rail (1.4% top, 0.6% tile) | not run | open |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 23 of 30 | signoff/pending |
 | tile size | about 36,000 cells (plan) | 20,870 at synthesis | runs/synth_first.rst |
@@ -55,7 +57,8 @@ placement and scan stitching of both levels; equivalence of the stitched netlist
 the tile's clock tree, routing, GDS merge and routed views, with sign-off's routing and slack
 checks passing on it.
 
-Open: the top's mutant score (23 of 30); the top's clock tree, routing and timing; flat timing;
+Open: the top's mutant score (23 of 30); the top's timing after routing (its clock tree is the
+stock builder's, not the planned H-tree), and routing the top in the test command; flat timing;
 IR drop; the routed BIST simulation; macro-pin slack on routed layouts; and every other sign-off
 check of a whole run (gate simulation, DRC, LVS, power, clocks, electrical at the top).
 signoff/pending lists each open sign-off item with its figure, and doc/design_review.rst marks
