@@ -136,7 +136,7 @@ if {[catch {
         read_lef $lef/$macro.lef
     }
     if {$level eq "quenda_pcs"} {
-        read_lef [setting CHECK_TILE_LEF build/pcs_tile/pcs_tile.lef]
+        read_lef [setting CHECK_TILE_LEF build/pcs_tile/views/pcs_tile.lef]
     }
     if {![file readable $def_file]} {
         error "cannot read DEF '$def_file'"
