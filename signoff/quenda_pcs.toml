@@ -1,6 +1,6 @@
 include = "signoff/quenda_pcs.limits.toml"
 design = "designs/quenda_pcs.json"
-patience = 10
+patience = 4
 
 [vars]
 tile_views = "build/pcs_tile/views"
