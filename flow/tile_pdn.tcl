@@ -11,13 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 
-# the memories' supply pins are M4 bars across the whole block, reached from the M5 straps
+# the memories' supply pins are M4 bars across the whole block, reached from M5 straps at a
+# fifth of the core's pitch, since a register file draws some 12 mA through them. the grid's
+# halo is under the rows' 2 um, so that the core straps still cross the last rail below a memory
 set memory_names {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -25,8 +27,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memory_names] \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo {1.5 1.5 1.5 1.5}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

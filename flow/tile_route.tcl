@@ -32,7 +32,11 @@ puts "route: $antenna_nets nets break antenna rules on global routes"
 
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
-# every row filled, fill cells on the supplies
+# every row filled, fill cells on the supplies. the partial blockages that kept room for
+# hold cells beside the memories go first, since fill skips them and leaves n-wells with no tap
+foreach reserve [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $reserve
+}
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -45,7 +49,7 @@ write_verilog $build/final.v
 
 # a layout with shorts is refused by extraction; its timing is then told from the global
 # routes, and the log says so
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {extract_for_timing $build/final.spef} message]} {
     puts "route: extraction refused ($message); timing below is estimated from global routes"
     estimate_parasitics -global_routing
 }

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/pcs_tile/synth/pcs_tile.v"
-def = "build/pcs_tile/final.def"
+def = "build/pcs_tile/final_eco.def"
 gds = "build/pcs_tile/final.gds"
 
 [[macro]]
@@ -44,6 +44,13 @@ input_pct = [0, 40]
 output_pct = [0, 65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# every tile register is read-only, and a write is answered with an error status without
+# reading the data
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "every tile register is read-only; a write gets an error status, so the write data is never read"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
