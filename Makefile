@@ -35,7 +35,7 @@ SCAN_INPUTS_pcs_tile :=
 SCAN_INPUTS_quenda_pcs := $(BUILD)/pcs_tile/scan.odb $(TILE_FINAL_VIEWS)
 
 .PHONY: all synth floorplan pdn place scan views pictures units equiv clean FORCE
-all: pcs_tile-gds pcs_tile-eco views scan pictures
+all: pcs_tile-route pcs_tile-gds views scan pictures quenda_pcs-route quenda_pcs-gds
 
 # content stamps: a stamp is rewritten only when the file's sum changes, so a stage is
 # redone when the content of one of its inputs changes, whatever the file dates say
@@ -45,7 +45,7 @@ $(STAMPS)/%.md5: FORCE
 
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
-FLOW_COMMON := flow/common.tcl flow/scan_flops.tcl
+FLOW_COMMON := flow/common.tcl flow/scan_flops.tcl flow/extract.tcl
 EXTRA_SCRIPTS_pcs_tile :=
 EXTRA_SCRIPTS_quenda_pcs := flow/port_fences.tcl
 
@@ -110,11 +110,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # stages after placement: clock tree, routing, GDS, ECO and the routed tile's views
 PYTHON_EXE ?= python3
-ROUTE_COMMON := flow/corners.tcl scripts/clock_report.tcl tools/route_hooks.tcl
+ROUTE_COMMON := flow/corners.tcl flow/extract.tcl scripts/clock_report.tcl tools/route_hooks.tcl
 
 # the top times the tile by the views of the routed tile and balances against its clock report
 CTS_INPUTS_pcs_tile :=
-CTS_INPUTS_quenda_pcs := $(TILE_FINAL_VIEWS) $(BUILD)/pcs_tile/final.odb
+CTS_INPUTS_quenda_pcs := $(TILE_FINAL_VIEWS) $(BUILD)/pcs_tile/final_eco.odb
 ROUTE_ENV_pcs_tile :=
 ROUTE_ENV_quenda_pcs := TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib
 
@@ -138,10 +138,10 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cts.odb $(call stamp,flow/$(PREFIX_$(1))_
 	@echo "routing of $(1)"
 	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_route.tcl,$(BUILD)/$(1)/route)
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(GDS_LEFS_$(1)) $(if $(GDS_BLOCKS_$(1)),$(BUILD)/pcs_tile/final.gds) \
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_eco.odb $(GDS_LEFS_$(1)) $(if $(GDS_BLOCKS_$(1)),$(BUILD)/pcs_tile/final.gds) \
 		$(call stamp,scripts/merge_gds.py)
 	@echo "GDS of $(1)"
-	@$$(call timed,$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(1) \
+	@$$(call timed,$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/$(1)/final_eco.def --top $(1) \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(GDS_LEFS_$(1)) --gds $(KIT_GDS) \
 		$(if $(GDS_BLOCKS_$(1)),--block $(GDS_BLOCKS_$(1))) --allow-empty 'fake.*' --out $$@,$(BUILD)/$(1)/gds)
 
@@ -166,7 +166,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 # tile abstract and timing views from the routed tile, one corner a session
-$(TILE_FINAL_VIEWS) &: $(BUILD)/pcs_tile/final.odb $(call stamp,flow/tile_final_views.tcl $(FLOW_COMMON) constraints/pcs_tile.sdc)
+$(TILE_FINAL_VIEWS) &: $(BUILD)/pcs_tile/final_eco.odb $(call stamp,flow/tile_final_views.tcl $(FLOW_COMMON) constraints/pcs_tile.sdc)
 	@echo "routed views of pcs_tile"
 	@export $(pcs_tile_ENV); for corner in SS TT FF; do \
 		export FLOW_CORNER=$$corner; $(call timed,$(PNR_CMD) flow/tile_final_views.tcl,$(BUILD)/pcs_tile/final_views_$$corner) || exit 1; \
@@ -204,11 +204,17 @@ clean:
 # own checks that sign-off does not make
 .PHONY: checks check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests check
 .PHONY: check-scan check-scan-shift-top
-checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-scan check-tests
+checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-scan check-tests \
+	check-power-sources
 
 check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 	scripts/check_floorplan.sh pcs_tile $(BUILD)/pcs_tile/scan.def
 	scripts/check_floorplan.sh quenda_pcs $(BUILD)/quenda_pcs/scan.def
+
+# the bump feed points that sign-off's IR drop check reads, against those of the built grid
+.PHONY: check-power-sources
+check-power-sources: $(BUILD)/quenda_pcs/pdn.odb
+	python3 scripts/check_power_sources.py signoff/quenda_pcs.toml $(BUILD)/quenda_pcs/power_sources.toml
 
 check-slvt: $(BUILD)/pcs_tile/synth/pcs_tile.v $(BUILD)/quenda_pcs/synth/quenda_pcs.v
 	python3 scripts/check_slvt.py $(BUILD)/quenda_pcs/synth/quenda_pcs.v $(BUILD)/pcs_tile/synth/pcs_tile.v
@@ -238,6 +244,13 @@ check-scan-shift-top: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 
 check-tests:
 	SIMULATOR="$(SIM_CMD)" tests/checks/run_check_tests.sh
+
+# memory BIST started and read back by configuration packets on the routed netlists of both
+# levels, and the same run with a stuck-at bit in one macro, which must fail
+.PHONY: check-bist-netlist
+check-bist-netlist: $(BUILD)/pcs_tile/final_eco.odb $(BUILD)/quenda_pcs/final_eco.odb
+	SIMULATOR="$(SIM_CMD)" scripts/bist_netlist_sim.sh $(BUILD)/quenda_pcs/final_eco.v $(BUILD)/pcs_tile/final_eco.v
+	SIMULATOR="$(SIM_CMD)" tests/cases/bist_netlist_fault.sh $(BUILD)/quenda_pcs/final_eco.v $(BUILD)/pcs_tile/final_eco.v
 
 # the test command: every check that a landing must pass
 check:

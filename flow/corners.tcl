@@ -3,6 +3,7 @@ set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 set memory_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
 set_thread_count $::env(FLOW_THREADS)
+source [file dirname [info script]]/extract.tcl
 
 # the stages after placement time the slow, typical and fast corners together, so that
 # repairs see setup at the slow one and hold at the fast one

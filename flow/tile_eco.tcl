@@ -4,14 +4,14 @@ load_stage final
 set block [ord::get_db_block]
 
 # parasitics of each corner from the sign-off extraction when its SPEF files are given
-# (ECO_SPEF_DIR with slow.spef, typical.spef and fast.spef), else from our own extraction
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach role [dict keys $corner_tags] {
+# (ECO_SPEF_DIR with slow.spef, typical.spef and fast.spef), else from the routing stage's
+# extraction of this database. extracting here would drop the router's patches before the save
+foreach role [dict keys $corner_tags] {
+    if {[info exists ::env(ECO_SPEF_DIR)]} {
         read_spef -corner $role $::env(ECO_SPEF_DIR)/$role.spef
+    } else {
+        read_spef -corner $role $build/final.spef
     }
-} elseif {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-    puts "eco: extraction refused ($message); timing below is estimated from global routes"
-    estimate_parasitics -global_routing
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -51,7 +51,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 # written either way, so that the stages after it read one name
 save_stage final_eco
 write_verilog $build/final_eco.v
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {extract_for_timing $build/final_eco.spef} message]} {
     puts "eco: extraction refused ($message); timing below is estimated from global routes"
     estimate_parasitics -global_routing
 }

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
-load_design final
+load_design final_eco
 set views $build/views
 file mkdir $views
 
@@ -39,9 +39,6 @@ if {$corner eq "SS"} {
 
 # the timing view of the session's only corner, on the extracted wires of the routed tile
 set role [dict get {SS slow TT typical FF fast} $corner]
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-    puts "views: extraction refused ($message); the view is timed on global-route estimates"
-    estimate_parasitics -global_routing
-}
+extract_for_timing $build/views_$corner.spef
 report_clock_latency -digits 1
 write_timing_model -library_name pcs_tile_$role $views/pcs_tile_$role.lib
