@@ -97,5 +97,19 @@ run_case scan_shift_missing fail 'missing input' scan_shift scan_shift_missing s
 run_case scan_shift_no_simulator fail 'SIMULATOR is not set' env -u SIMULATOR SCAN_SIM_DIR="$cases/scan_shift_nosim" \
   scripts/scan_shift_sim.sh scan_case 4 tests/cases/scan_case_lengths.tsv tests/cases/scan_case_good.v
 
+# bump feed points: the committed list against a grid whose first VDD bump moved, and a list
+# with no sources at all
+printf 'sources.VDD = [["M9", 28.300, 27.500], ["M9", 138.300, 27.500]]\nsources.VSS = [["M9", 80.100, 27.500]]\n' \
+  > "$cases/power_sources_built.toml"
+printf '[power]\nsources.VDD = [["M9", 28.300, 27.500], ["M9", 138.300, 27.500]]\nsources.VSS = [["M9", 80.100, 27.500]]\n' \
+  > "$cases/power_sources_good.toml"
+sed 's/28.300, 27.500/28.400, 27.500/' "$cases/power_sources_good.toml" > "$cases/power_sources_moved.toml"
+printf '[power]\nmode = "func"\n' > "$cases/power_sources_none.toml"
+run_case power_sources_good pass '' python3 scripts/check_power_sources.py "$cases/power_sources_good.toml" "$cases/power_sources_built.toml"
+run_case power_sources_moved fail 'FAIL VDD: 2 committed, 2 built, 1 missing' \
+  python3 scripts/check_power_sources.py "$cases/power_sources_moved.toml" "$cases/power_sources_built.toml"
+run_case power_sources_none fail 'has no sources' \
+  python3 scripts/check_power_sources.py "$cases/power_sources_none.toml" "$cases/power_sources_built.toml"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
