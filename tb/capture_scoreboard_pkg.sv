@@ -26,6 +26,7 @@ package capture_scoreboard_pkg;
     int data_x8_entries;
     int entries_per_port [TILES];
     int last_index [TILES];
+    int added_index;
 
     function new(line_generator source);
       line = source;
@@ -34,6 +35,7 @@ package capture_scoreboard_pkg;
       first_entries = 0;
       error_entries = 0;
       data_x8_entries = 0;
+      added_index = -1;
       for (int port = 0; port < TILES; port++) begin
         entries_per_port[port] = 0;
         last_index[port] = -1;
@@ -75,6 +77,7 @@ package capture_scoreboard_pkg;
 
       entries++;
       entries_per_port[port]++;
+      added_index = -1;
       sequence_number = entry[ENTRY_SEQ_LSB +: SEQ_BITS];
       tag = entry[ENTRY_LANE_LSB +: 4];
 
@@ -112,6 +115,7 @@ package capture_scoreboard_pkg;
                                sequence_number, index));
         return;
       end
+      added_index = index;
 
       // a tile fills one bank at a time and drains in handover and address order
       if (index <= last_index[port])

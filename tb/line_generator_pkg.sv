@@ -68,6 +68,7 @@ package line_generator_pkg;
     logic [264:0] expected [$];
     logic [3:0] expected_tag [$];
     bit start_candidate [$];
+    int expected_block [$];
     int invalid_blocks;
 
     // message bits the next group must carry on the line
@@ -216,6 +217,23 @@ package line_generator_pkg;
       expected.push_back(reverse_transcode(plain));
       expected_tag.push_back(4'(physical_of_logical(block_logical_lane(index))));
       start_candidate.push_back(marker_group && index == MARKER_BLOCKS);
+      expected_block.push_back(index);
+    endfunction
+
+    // beat of a group that holds the end of a block
+    function int block_beat(int index);
+      return (BLOCK_BITS * index + BLOCK_BITS - 1) / (LANES * WORD_BITS);
+    endfunction
+
+    // stream index of the first block of the next beat that carries a kept block
+    function int next_beat_start(int stream_index);
+      int last;
+      last = stream_index;
+      while (last + 1 < expected_block.size()
+             && expected_block[last + 1] == expected_block[last] + 1
+             && block_beat(expected_block[last + 1]) == block_beat(expected_block[stream_index]))
+        last++;
+      return last + 1;
     endfunction
 
     // Scrambles a block and, where a line bit is forced, picks the plain bit that gives it. The

@@ -9,9 +9,10 @@ module quenda_tb;
   localparam int MODEL_CYCLES = 16384;
   localparam int MODEL_BLOCKS = 65536;
 
-  // design ports
-  logic clk;
-  logic rst_n;
+  // design ports. the clock and the reset pin start defined, so that a gate simulation from
+  // random register values sees no edge and no release before the bench drives them
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
   logic [LANES*WORD_BITS-1:0] rx_data;
   logic [LANES-1:0] rx_valid;
   logic [TILES*ENTRY_BITS-1:0] drain_data;
@@ -67,6 +68,11 @@ module quenda_tb;
   bit done_level;
   event tick;
 
+  // port 0 entries while its bank switches are watched
+  bit switch_watch;
+  longint switch_cycle [$];
+  int switch_index [$];
+
   line_generator line;
   capture_scoreboard board;
   capture_writer writer [TILES];
@@ -83,6 +89,10 @@ module quenda_tb;
   int model_highest;
   int model_index_of [logic [63:0]];
   logic [267:0] model_first_content;
+
+  // the design's own assertions judge state that only a reset defines, so they wait for the
+  // first release of the reset pin
+  initial $assertoff;
 
   // clock
   initial begin
@@ -138,6 +148,10 @@ module quenda_tb;
             model_entry(port, drain_data[ENTRY_BITS*port +: ENTRY_BITS]);
           else
             board.add_entry(port, drain_data[ENTRY_BITS*port +: ENTRY_BITS]);
+          if (switch_watch && port == 0) begin
+            switch_cycle.push_back(cycle);
+            switch_index.push_back(board.added_index);
+          end
         end
       end
 
@@ -186,6 +200,7 @@ module quenda_tb;
   task automatic release_reset(real phase);
     #(period_ns * phase);
     rst_n = 1'b1;
+    $asserton;
     judge = 1;
     entries_since_reset = 0;
     for (int port = 0; port < TILES; port++) begin
@@ -735,6 +750,150 @@ module quenda_tb;
     check_capture(0);
   endtask
 
+  // Cycles at port 0 from the handover to the bank's first entry when the drain engine is idle,
+  // from the drained report to the bank's last entry, and from the credit word to that entry.
+  // A bank takes about 285 cycles to fill at one block per beat.
+  localparam int SWITCH_FIRST_READ = 17;
+  localparam int SWITCH_REPORT = 3;
+  localparam int SWITCH_CREDIT = 13;
+  localparam int SWITCH_FILL = 285;
+
+  // entry number of port 0 since reset, counting from 0
+  task automatic wait_port0_entry(int number, output bit arrived);
+    longint limit;
+    limit = cycle + 2000;
+    while (port_entries[0] <= number && cycle < limit)
+      @(tick);
+    arrived = port_entries[0] > number;
+    if (!arrived)
+      report_error($sformatf("port 0 entry %0d not out within 2,000 cycles", number));
+  endtask
+
+  function automatic longint switch_entry_cycle(int number, int first);
+    return switch_cycle[number - first];
+  endfunction
+
+  // cycles at port 0 from the last entry of the bank before to the first entry of a bank
+  function automatic int switch_gap(int bank, int first);
+    return int'(switch_entry_cycle(BANK_DEPTH * bank, first)
+                - switch_entry_cycle(BANK_DEPTH * bank - 1, first));
+  endfunction
+
+  // Tile 0 takes the first block of every beat while every other tile holds two full banks
+  // without credit. Its writer holds back the last entry of each bank and frees it for the
+  // expected handover of the bank that fills. A drained report that reaches the scheduler by the
+  // handover of the tile's other bank at the latest must let the tile take the very next beat.
+  // The report's cycle follows from the bank's last entry at the port, and the handover's from
+  // the first entry of the handed-over bank, which the idle drain engine reads at once.
+  task automatic check_bank_switches(int switches);
+    int first;
+    int first_bank;
+    int granted;
+    int capacity;
+    int fill [2];
+    int amount;
+    int coincidences;
+    int checked;
+    bit arrived;
+
+    capacity = writer[0].capacity;
+    writer[0].capacity = 1 << 20;
+    writer[0].hold_returns = 1;
+    first = port_entries[0];
+    first_bank = first / BANK_DEPTH;
+    switch_cycle.delete();
+    switch_index.delete();
+    switch_watch = 1;
+
+    // every bank of tile 0 since the capture start went out full, so bank k holds entries
+    // 256k to 256k + 255; the draining bank goes out whole and the next one but its last entry
+    granted = port_entries[0] + writer[0].credit;
+    amount = BANK_DEPTH * (first_bank + 2) - 1 - granted;
+    writer[0].raw_words.push_back({WORD_CREDIT_RETURN, 44'h0, 16'(amount)});
+    writer[0].credit += amount;
+    granted += amount;
+
+    fill = '{SWITCH_FILL, SWITCH_FILL};
+    for (int held = first_bank + 1; held <= first_bank + switches; held++) begin
+      longint fill_start;
+      longint release_at;
+
+      // the next bank fills from the later of the held bank's handover and the report before it
+      wait_port0_entry(BANK_DEPTH * held, arrived);
+      if (!arrived)
+        break;
+      if (switch_gap(held, first) >= SWITCH_FIRST_READ - SWITCH_REPORT)
+        fill_start = switch_entry_cycle(BANK_DEPTH * held, first) - SWITCH_FIRST_READ;
+      else
+        fill_start = switch_entry_cycle(BANK_DEPTH * held - 1, first) - SWITCH_REPORT;
+
+      // the held bank's last read, timed for a report in the cycle of the next handover
+      release_at = fill_start + fill[held % 2] + SWITCH_REPORT - SWITCH_CREDIT;
+      while (cycle < release_at)
+        @(tick);
+      writer[0].raw_words.push_back({WORD_CREDIT_RETURN, 44'h0, 16'(BANK_DEPTH)});
+      writer[0].credit += BANK_DEPTH;
+      granted += BANK_DEPTH;
+
+      // fill time of this parity, from a handover that found the drain engine idle
+      wait_port0_entry(BANK_DEPTH * (held + 1), arrived);
+      if (!arrived)
+        break;
+      if (switch_gap(held + 1, first) >= SWITCH_FIRST_READ - SWITCH_REPORT)
+        fill[held % 2] = int'(switch_entry_cycle(BANK_DEPTH * (held + 1), first)
+                              - SWITCH_FIRST_READ - fill_start);
+    end
+
+    // every granted entry out, then the writer as it was, its returns still held
+    wait_port0_entry(granted - 1, arrived);
+    wait_cycles(20);
+    switch_watch = 0;
+    writer[0].capacity = capacity;
+    writer[0].freed = capacity - writer[0].held - writer[0].credit;
+
+    // within a bank filled while it was alone, the tile takes the first block of every beat
+    for (int number = BANK_DEPTH * (first_bank + 2); number < first + switch_cycle.size();
+         number++) begin
+      int previous;
+      int expected;
+      if (number % BANK_DEPTH == 0)
+        continue;
+      previous = switch_index[number - 1 - first];
+      expected = previous < 0 ? -1 : line.next_beat_start(previous);
+      if (switch_index[number - first] != expected || expected < 0) begin
+        report_error($sformatf("tile 0 entry %0d is block %0d after block %0d, expected %0d",
+                               number, switch_index[number - first], previous, expected));
+        break;
+      end
+    end
+
+    // a report by the handover lets the refilled bank take the next beat
+    coincidences = 0;
+    checked = 0;
+    for (int held = first_bank + 1; BANK_DEPTH * (held + 2) < first + switch_cycle.size();
+         held++) begin
+      int early;
+      int last_filled;
+      int expected;
+      early = switch_gap(held + 1, first) - (SWITCH_FIRST_READ - SWITCH_REPORT);
+      if (early < 0)
+        continue;
+      checked++;
+      if (early == 0)
+        coincidences++;
+      last_filled = switch_index[BANK_DEPTH * (held + 2) - 1 - first];
+      expected = last_filled < 0 ? -1 : line.next_beat_start(last_filled);
+      if (switch_index[BANK_DEPTH * (held + 2) - first] != expected || expected < 0)
+        report_error($sformatf("tile 0 bank %0d starts with block %0d after block %0d, expected %0d, with the report %0d cycles before the handover",
+                               held + 2, switch_index[BANK_DEPTH * (held + 2) - first],
+                               last_filled, expected, early));
+    end
+    note($sformatf("%0d bank switches of tile 0 checked, %0d with the report in the handover cycle",
+                   checked, coincidences));
+    if (coincidences == 0)
+      report_error("no drained report of tile 0 reached the scheduler in the cycle of a handover");
+  endtask
+
   task automatic run_credits();
     longint release_cycle;
     logic [31:0] value;
@@ -795,6 +954,7 @@ module quenda_tb;
     read_register(15, REG_DROP_COUNT, drops_before);
     if (drops_before == 0)
       report_error("no drops with credits stalled for 1,250 cycles");
+    check_bank_switches(10);
 
     // recovery
     for (int port = 0; port < TILES; port++)
@@ -1097,19 +1257,53 @@ module quenda_tb;
       report_error($sformatf("%0d starts seen, expected 4", board.epoch_base.size()));
   endtask
 
+  // tile whose macros have one faulty word each, -1 for none
+  int word_fault_tile = -1;
+
   task automatic check_fault_results(logic [7:0] failing_tiles, string what);
     logic [31:0] value;
+    if (word_fault_tile >= 0)
+      failing_tiles[word_fault_tile] = 1'b1;
     read_register(15, REG_BIST, value);
     if (value[15:8] != failing_tiles || !value[2] || !value[0] || value[1])
       report_error($sformatf("%s: BIST register %h, expected tiles %h failing", what, value,
                              failing_tiles));
     for (int tile = 0; tile < TILES; tile++)
       expect_register(tile, REG_TILE_BIST, 32'h7FF,
-                      (tile == 7 ? 32'h400 : 32'h0) | (tile == 0 ? 32'h7FE : 32'h0) | 32'h1,
+                      (tile == 7 ? 32'h400 : 32'h0)
+                      | (tile == 0 || tile == word_fault_tile ? 32'h7FE : 32'h0) | 32'h1,
                       $sformatf("%s: tile %0d BIST", what, tile));
     if (bist_done !== 1'b1 || bist_fail !== 1'b1)
       report_error($sformatf("%s: BIST pins done %b fail %b with faulty macros", what, bist_done,
                              bist_fail));
+  endtask
+
+  // March C- runs the ten macros of a tile in step and in address order, so a faulty word in
+  // each of them is found by all ten in the same cycle, at the first read of that word. Polls
+  // come closer together than the 32 cycles of element 1 between words 16 apart.
+  task automatic check_word_fault_order(int address);
+    logic [31:0] value;
+    longint limit;
+    longint asked;
+    if (word_fault_tile < 0)
+      return;
+    limit = cycle + 1000;
+    asked = cycle;
+
+    // the results of the run before stay until the tile starts
+    value = '1;
+    while (value[10:1] != 0 && cycle < limit)
+      read_register(word_fault_tile, REG_TILE_BIST, value);
+
+    while (value[10:1] == 0 && cycle < limit) begin
+      asked = cycle;
+      read_register(word_fault_tile, REG_TILE_BIST, value);
+    end
+    note($sformatf("tile %0d BIST %h in the poll of cycle %0d to %0d", word_fault_tile, value,
+                   asked, cycle));
+    if (value[10:1] != 10'h3FF)
+      report_error($sformatf("word %0d: tile %0d fail bits %b at the first poll that shows any",
+                             address, word_fault_tile, value[10:1]));
   endtask
 
   task automatic run_bist_fault();
@@ -1119,6 +1313,8 @@ module quenda_tb;
     longint run_length;
     string zero_fault;
     int zero_bit;
+    string word_fault;
+    int fault_address;
 
     // stuck-at-1 on tile 7 macro 9, and one bit stuck at 0 in every macro of tile 0
     if (!$value$plusargs("sram_fault_zero=%s", zero_fault))
@@ -1126,6 +1322,15 @@ module quenda_tb;
     if (!$value$plusargs("sram_fault_zero_bit=%d", zero_bit))
       zero_bit = 0;
     note($sformatf("stuck-at-0 fault on %s bit %0d", zero_fault, zero_bit));
+    if (!$value$plusargs("sram_fault_word=%s", word_fault)
+        || word_fault.len() != 8 || word_fault.substr(0, 6) != "u_tile_"
+        || word_fault[7] < "0" || word_fault[7] > "7")
+      report_error("run needs +sram_fault_word=u_tile_T");
+    else
+      word_fault_tile = word_fault[7] - "0";
+    if (!$value$plusargs("sram_fault_word_address=%d", fault_address) || fault_address >= 128)
+      report_error("run needs +sram_fault_word_address below 128");
+    note($sformatf("word %0d faulty in every macro of tile %0d", fault_address, word_fault_tile));
 
     line_enabled = 0;
     start_up(40);
@@ -1161,6 +1366,7 @@ module quenda_tb;
     read_register(15, REG_BIST, value);
     if (value[0] || value[2])
       report_error($sformatf("a new BIST run did not clear done and fail: register %h", value));
+    check_word_fault_order(fault_address);
     wait_bist(4000, value);
     check_fault_results(8'h81, "second run");
     access(0, OPCODE_READ, TARGET_TOP, REG_ID, 32'h0, status);
@@ -1539,6 +1745,7 @@ module quenda_tb;
     last_drain_cycle = -1;
     done_rise_cycle = -1;
     done_level = 0;
+    switch_watch = 0;
 
     seed64 = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     foreach (test[k])

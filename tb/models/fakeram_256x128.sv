@@ -10,6 +10,7 @@ module fakeram_256x128 (
   logic [127:0] memory [256];
   logic         stuck_bit;
   logic [127:0] stuck_zero;
+  int           fault_word;
 
   // fault injection by instance name
   function automatic string name_characters(string text);
@@ -53,6 +54,17 @@ module fakeram_256x128 (
         stuck_zero[zero_bit % 128] = 1'b1;
       end
     end
+
+    // +sram_fault_word with +sram_fault_word_address=N sticks read bit 0 at 1 in word N only
+    fault_word = -1;
+    if ($value$plusargs("sram_fault_word=%s", fault_text)) begin
+      if (holds_text(name_characters($sformatf("%m")), name_characters(fault_text))) begin
+        if (!$value$plusargs("sram_fault_word_address=%d", fault_word)) begin
+          fault_word = 0;
+        end
+        fault_word = fault_word % 256;
+      end
+    end
   end
 
   // one access per cycle, read data held until the next read
@@ -61,7 +73,8 @@ module fakeram_256x128 (
       if ($isunknown(addr_in)) begin
         rd_out <= 'x;
       end else begin
-        rd_out <= (memory[addr_in] | {{127{1'b0}}, stuck_bit}) & ~stuck_zero;
+        rd_out <= (memory[addr_in] | {{127{1'b0}}, stuck_bit || fault_word == int'(addr_in)})
+                  & ~stuck_zero;
       end
     end else if (ce_in !== 1'b0 && we_in !== 1'b1) begin
       rd_out <= 'x;

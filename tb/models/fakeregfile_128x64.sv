@@ -13,6 +13,7 @@ module fakeregfile_128x64 (
   logic [63:0] memory [128];
   logic        stuck_bit;
   logic [63:0] stuck_zero;
+  int          fault_word;
 
   // fault injection by instance name
   function automatic string name_characters(string text);
@@ -56,6 +57,17 @@ module fakeregfile_128x64 (
         stuck_zero[zero_bit % 64] = 1'b1;
       end
     end
+
+    // +sram_fault_word with +sram_fault_word_address=N sticks read bit 0 at 1 in word N only
+    fault_word = -1;
+    if ($value$plusargs("sram_fault_word=%s", fault_text)) begin
+      if (holds_text(name_characters($sformatf("%m")), name_characters(fault_text))) begin
+        if (!$value$plusargs("sram_fault_word_address=%d", fault_word)) begin
+          fault_word = 0;
+        end
+        fault_word = fault_word % 128;
+      end
+    end
   end
 
   // write port
@@ -85,7 +97,8 @@ module fakeregfile_128x64 (
       if ($isunknown(raddr_in)) begin
         rdata_out <= 'x;
       end else begin
-        rdata_out <= (memory[raddr_in] | {63'd0, stuck_bit}) & ~stuck_zero;
+        rdata_out <= (memory[raddr_in] | {63'd0, stuck_bit || fault_word == int'(raddr_in)})
+                     & ~stuck_zero;
       end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;
