@@ -75,8 +75,9 @@ output_budget 0.65 [get_ports {status_valid[*] status_data[*]}]
 input_budget 0.50 [get_ports {scan_in[*] scan_en test_mode bist_start}]
 output_budget 0.50 [get_ports {scan_out[*] bist_done bist_fail}]
 
-# asynchronous reset
-input_budget 0.0 [get_ports rst_n]
+# asynchronous reset. its delay counts from the clock's source, not from the mean arrival,
+# since the bound below ignores clock latency
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 # the reset pin changes at any time and enters the two-stage synchronizer only, whose first
 # stage must see it within one period whatever the clock tree
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
@@ -84,7 +85,9 @@ set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 if {$mode eq "bist"} {
-    # the tester raises bist_start at any time in bist, and only its synchronizer reads it
+    # the tester raises bist_start at any time in bist, and only its synchronizer reads it.
+    # its delay counts from the clock's source, as for the reset
+    set_input_delay 0.0 -clock clk [get_ports bist_start]
     set_max_delay $period -ignore_clock_latency -from [get_ports bist_start]
     # the synchronizer resolves a change inside the hold window, so bist_start has no hold check
     set_false_path -hold -from [get_ports bist_start]
@@ -98,4 +101,15 @@ if {$mode ne "shift"} {
     # scan_out is read only while shifting, so func and bist give its paths the shift budget
     # instead of one period. a maximum delay leaves the hold check in place.
     set_max_delay 5000.0 -to [get_ports {scan_out[*]}]
+    # a scan flop takes its scan input, and a tile its scan_in, only while scan_en is 1, and
+    # func and bist hold scan_en at 0 by the case analysis above, so these paths get the shift
+    # budget as well. the lockup latches would otherwise give them half a period, from the
+    # falling edge. a maximum delay leaves the hold check in place.
+    # the scan flops come in after synthesis, so the netlist may have none yet. in a flat
+    # netlist the tiles' own scan flops are among them
+    set scan_inputs [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+    if {[llength $scan_inputs]} {
+        set_max_delay 5000.0 -to $scan_inputs
+    }
+    set_max_delay 5000.0 -to [get_pins {u_tile_*/scan_in[*]}]
 }
