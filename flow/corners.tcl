@@ -57,3 +57,19 @@ proc stage_summary {} {
     report_tns -digits 1
     report_worst_slack -min -digits 1
 }
+
+# hold in shift mode: scan_en free, test_mode at 1 and the shift period. a later read of the
+# constraints adds to the earlier one, so the func mode's case analysis goes first and comes
+# back with the func read at the end
+proc repair_shift_hold {margin} {
+    foreach port {scan_en test_mode bist_start} {
+        unset_case_analysis [get_ports $port]
+    }
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc $::env(FLOW_SDC)
+    repair_timing -hold -hold_margin $margin
+    report_worst_slack -min -digits 1
+    unset ::env(SIGNOFF_MODE)
+    unset_case_analysis [get_ports test_mode]
+    read_sdc $::env(FLOW_SDC)
+}

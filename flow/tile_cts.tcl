@@ -22,15 +22,17 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_clock_pins] memory clock pins off the tree"
 
-# a BUFx12f tree with a slew limit of 50 ps at the slow corner, which keeps the typical one
-# under the specification's 60 ps; a skew limit comes from the flow's hooks where the tree
-# builder takes one
+# an SLVT tree with a slew limit of 70 ps at the slow corner, which keeps the typical one
+# under the specification's 60 ps. a limit of 50 and LVT buffers gave the top 27 levels and
+# 150 ps more insertion delay, and 5% derates take a tenth of it from every window. a skew
+# limit comes from the flow's hooks where the tree builder takes one
 set tree_limits {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
-set_max_transition 50 -clock_path [get_clocks clk]
-clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L {*}$tree_limits
+set_max_transition 70 -clock_path [get_clocks clk]
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL {*}$tree_limits
 
 # the memories are clocked from the clock port on a short tree of their own: a buffer at
 # their centre, then one buffer 3 um off each clock pin. their edge then comes well before
@@ -100,7 +102,8 @@ report_checks -path_delay min -group_path_count 10000 -format end -slack_max 0 -
 # setup, then hold with a margin at every memory input and register, both with the slow and
 # fast corners loaded
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
+repair_shift_hold 5
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
+repair_shift_hold 5
 detailed_placement
 global_route -end_incremental
 

@@ -28,8 +28,10 @@ set tree_limits {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
-set_max_transition 50 -clock_path [get_clocks clk]
-clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L {*}$tree_limits
+# the tree as the tile's: SLVT buffers and a slew limit of 70 ps at the slow corner
+set_max_transition 70 -clock_path [get_clocks clk]
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL {*}$tree_limits
 
 # scan enable: placement left its port without a buffer, since the constraints hold it at 0
 # outside shift. the port gets two in a row, which also give the enable at every scan flop
@@ -84,7 +86,8 @@ report_checks -path_delay min -group_path_count 10000 -format end -slack_max 0 -
 
 # setup, then hold with a margin, both with the slow and fast corners loaded
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
+repair_shift_hold 5
 detailed_placement
 check_placement -verbose
 
