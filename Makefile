@@ -219,9 +219,10 @@ check-power-sources: $(BUILD)/quenda_pcs/pdn.odb
 check-slvt: $(BUILD)/pcs_tile/synth/pcs_tile.v $(BUILD)/quenda_pcs/synth/quenda_pcs.v
 	python3 scripts/check_slvt.py $(BUILD)/quenda_pcs/synth/quenda_pcs.v $(BUILD)/pcs_tile/synth/pcs_tile.v
 
-check-macro-slack: $(BUILD)/pcs_tile/scan.odb
-	CHECK_LEVEL=pcs_tile CHECK_DEF=$(BUILD)/pcs_tile/scan.def timeout 900 \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_macro_slack.tcl
+# on the routed tile, its extracted wires and its clock tree
+check-macro-slack: $(BUILD)/pcs_tile/final_eco.odb
+	CHECK_LEVEL=pcs_tile CHECK_DEF=$(BUILD)/pcs_tile/final_eco.def CHECK_SPEF=$(BUILD)/pcs_tile/final_eco.spef \
+		timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_slack.tcl
 
 check-drain-latency:
 	SIMULATOR="$(SIM_CMD)" scripts/check_drain_latency.sh
@@ -244,6 +245,18 @@ check-scan-shift-top: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 
 check-tests:
 	SIMULATOR="$(SIM_CMD)" tests/checks/run_check_tests.sh
+
+# the chip timed flat in every mode, both netlists with the router's extraction of each level
+# (the ECO stage's SPEF), setup at SS and hold at SS and FF, one session each; the bad-input
+# cases first. the tile's whole sign-off run, when there is one, gives its own hold beside
+FLAT_TIMEOUT ?= 1800
+.PHONY: check-flat-timing
+check-flat-timing: $(BUILD)/pcs_tile/final_eco.odb $(BUILD)/quenda_pcs/final_eco.odb
+	PNR_CMD='$(PNR_CMD)' tests/cases/flat_timing_bad.sh
+	PNR_CMD='$(PNR_CMD)' FLAT_THREADS=$(PNR_THREADS) FLAT_TIMEOUT=$(FLAT_TIMEOUT) FLAT_OUT=$(BUILD)/flat \
+		FLAT_TOP_NETLIST=$(BUILD)/quenda_pcs/final_eco.v FLAT_TILE_NETLIST=$(BUILD)/pcs_tile/final_eco.v \
+		FLAT_TOP_SPEF=$(BUILD)/quenda_pcs/final_eco.spef FLAT_TILE_SPEF=$(BUILD)/pcs_tile/final_eco.spef \
+		FLAT_TILE_SIGNOFF=$(wildcard $(BUILD)/signoff/pcs_tile/report.json) scripts/flat_timing.sh
 
 # memory BIST started and read back by configuration packets on the routed netlists of both
 # levels, and the same run with a stuck-at bit in one macro, which must fail

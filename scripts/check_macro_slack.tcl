@@ -62,8 +62,12 @@ if {[catch {
         error "neither CHECK_DEF nor CHECK_NETLIST is set"
     }
 
-    # functional mode of the level's constraints
+    # functional mode of the level's constraints. with extracted parasitics the clock tree is
+    # built, and the port budgets count from its mean arrival
     set ::env(SIGNOFF_MODE) func
+    if {[setting CHECK_SPEF ""] ne ""} {
+        set ::clock_tree_built 1
+    }
     set sdc [setting CHECK_SDC constraints/$level.sdc]
     if {![file readable $sdc]} {
         error "cannot read constraints '$sdc'"
