@@ -58,18 +58,29 @@ proc stage_summary {} {
     report_worst_slack -min -digits 1
 }
 
-# hold in shift mode: scan_en free, test_mode at 1 and the shift period. a later read of the
-# constraints adds to the earlier one, so the func mode's case analysis goes first and comes
-# back with the func read at the end
+# hold in shift mode: scan_en free, test_mode at 1 and the shift period. only the paths from
+# the test pins are new there; every other path has the same hold check in func, where its
+# repair also sees setup, so the others are left out, or shift's 10 ns would let hold buffers
+# spend func's setup slack. a later read of the constraints adds to the earlier one, so the
+# func mode's case analysis goes first and comes back with the func read at the end
 proc repair_shift_hold {margin} {
-    foreach port {scan_en test_mode bist_start} {
-        unset_case_analysis [get_ports $port]
+    set test_names {scan_en test_mode bist_start}
+    foreach name $test_names {
+        unset_case_analysis [get_ports $name]
     }
     set ::env(SIGNOFF_MODE) shift
     read_sdc $::env(FLOW_SDC)
+    set others {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $test_names} {
+            lappend others $port
+        }
+    }
+    set_false_path -hold -from [concat [all_registers] $others]
     repair_timing -hold -hold_margin $margin
     report_worst_slack -min -digits 1
     unset ::env(SIGNOFF_MODE)
+    unset_path_exceptions -hold -from [concat [all_registers] $others]
     unset_case_analysis [get_ports test_mode]
     read_sdc $::env(FLOW_SDC)
 }
