@@ -25,16 +25,36 @@ module fakeram_256x128 (
     return kept;
   endfunction
 
-  function automatic bit holds_text(string text, string part);
-    if (part.len() == 0 || part.len() > text.len()) begin
-      return 1'b0;
-    end
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+  // the levels of a fault path, in order, each within the instance path. a netlist that
+  // flattens a level may rename it (u_capture_bank_1 became u_u_capture_bank_1 in one)
+  function automatic bit holds_levels(string path, string fault);
+    string level;
+    string rest;
+    int from;
+    rest = path;
+    level = "";
+    for (int i = 0; i <= fault.len(); i++) begin
+      if (i == fault.len() || fault[i] == ".") begin
+        level = name_characters(level);
+        if (level.len() > 0) begin
+          from = -1;
+          for (int j = 0; j + level.len() <= rest.len(); j++) begin
+            if (rest.substr(j, j + level.len() - 1) == level) begin
+              from = j + level.len();
+              break;
+            end
+          end
+          if (from < 0) begin
+            return 1'b0;
+          end
+          rest = rest.substr(from, rest.len() - 1);
+        end
+        level = "";
+      end else begin
+        level = {level, string'(fault[i])};
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // +sram_fault_zero sticks read bit N at 0, N from +sram_fault_zero_bit (default 0)
@@ -44,13 +64,13 @@ module fakeram_256x128 (
     stuck_bit = 1'b0;
     stuck_zero = '0;
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
-      stuck_bit = holds_text(name_characters($sformatf("%m")), name_characters(fault_text));
+      stuck_bit = holds_levels(name_characters($sformatf("%m")), fault_text);
     end
     if (!$value$plusargs("sram_fault_zero_bit=%d", zero_bit)) begin
       zero_bit = 0;
     end
     if ($value$plusargs("sram_fault_zero=%s", fault_text)) begin
-      if (holds_text(name_characters($sformatf("%m")), name_characters(fault_text))) begin
+      if (holds_levels(name_characters($sformatf("%m")), fault_text)) begin
         stuck_zero[zero_bit % 128] = 1'b1;
       end
     end
@@ -58,7 +78,7 @@ module fakeram_256x128 (
     // +sram_fault_word with +sram_fault_word_address=N sticks read bit 0 at 1 in word N only
     fault_word = -1;
     if ($value$plusargs("sram_fault_word=%s", fault_text)) begin
-      if (holds_text(name_characters($sformatf("%m")), name_characters(fault_text))) begin
+      if (holds_levels(name_characters($sformatf("%m")), fault_text)) begin
         if (!$value$plusargs("sram_fault_word_address=%d", fault_word)) begin
           fault_word = 0;
         end
