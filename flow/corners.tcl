@@ -80,6 +80,8 @@ proc repair_shift_hold {margin} {
     repair_timing -hold -hold_margin $margin
     report_worst_slack -min -digits 1
     unset ::env(SIGNOFF_MODE)
+    # hold cells on the scan enable nets left 147 scan flops with 0.55 ns edges at SS
+    repair_design
     unset_path_exceptions -hold -from [concat [all_registers] $others]
     unset_case_analysis [get_ports test_mode]
     read_sdc $::env(FLOW_SDC)
