@@ -63,7 +63,7 @@ proc stage_summary {} {
 # repair also sees setup, so the others are left out, or shift's 10 ns would let hold buffers
 # spend func's setup slack. a later read of the constraints adds to the earlier one, so the
 # func mode's case analysis goes first and comes back with the func read at the end
-proc repair_shift_hold {margin} {
+proc repair_shift_hold {margin {electrical 0}} {
     set test_names {scan_en test_mode bist_start}
     foreach name $test_names {
         unset_case_analysis [get_ports $name]
@@ -80,8 +80,12 @@ proc repair_shift_hold {margin} {
     repair_timing -hold -hold_margin $margin
     report_worst_slack -min -digits 1
     unset ::env(SIGNOFF_MODE)
-    # hold cells on the scan enable nets left 147 scan flops with 0.55 ns edges at SS
-    repair_design
+    # hold cells on the tile's scan enable nets left 147 scan flops with 0.55 ns edges at SS.
+    # the top leaves this out: there repair_design buffered some 81,000 nets over and into the
+    # tiles, and global routing then overflowed
+    if {$electrical} {
+        repair_design
+    }
     unset_path_exceptions -hold -from [concat [all_registers] $others]
     unset_case_analysis [get_ports test_mode]
     read_sdc $::env(FLOW_SDC)

@@ -103,7 +103,7 @@ report_checks -path_delay min -group_path_count 10000 -format end -slack_max 0 -
 # fast corners loaded
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 5
-repair_shift_hold 5
+repair_shift_hold 5 1
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
-repair_shift_hold 5
+repair_shift_hold 5 1
 detailed_placement
 global_route -end_incremental
 
