@@ -549,7 +549,11 @@ OCV. Timing is signed off at SS, 0.63 V and 100 C, and hold also at FF.
      - ``test_mode`` 1
      - scan chains, the ``scan_en`` tree and the east ports at 50% of 10 ns
 
-``scan_en`` is live in shift, so its tree is timed there. Every east output is constrained in
+``scan_en`` is live in shift, so its tree is timed there. In func and bist a scan flop's SI
+input and a tile's ``scan_in`` are selected only while ``scan_en`` is 1, so their paths get the
+shift budget of 5 ns, with their hold checks kept. ``rst_n``, and ``bist_start`` in bist, are
+bounded by one period from the clock source, ignoring clock latency, and have no hold check.
+The flow repairs hold in func and then, for the paths from the test pins alone, in shift. Every east output is constrained in
 every mode. ``bist_done`` and ``bist_fail`` leave east-band registers and meet 50% of the period
 in func and bist, and ``scan_out`` is bounded in func and bist by a written exception that keeps
 its hold check. Clock gates are ``ICGx1_ASAP7_75t_R`` with their test enable on ``test_mode``.
@@ -613,9 +617,22 @@ Clock distribution
 ==================
 
 The clock enters at the south centre and climbs the central channel between columns 1 and 2 to
-the spine centre. From there an H-tree in the spine balances it to the eight tile clock pins and
-the top's leaf trees. The top's latency to its registers is matched to the tile's insertion
-delay, so that the registers on both sides of every tile pin see the same arrival.
+the spine centre, from where the tree branches over the die. The tree builder takes each tile's
+clock pin as a sink whose registers lie behind the tree path that the tile's timing view states,
+and clocks the tile pin that much ahead of the top's registers, so that the registers on both
+sides of every tile pin see the same arrival. The tree is built from SLVT buffers (BUFx12f,
+BUFx16f, BUFx24) with a slew aim of 70 ps at SS, which keeps the slew at the registers under the
+60 ps limit at TT.
+
+The insertion delay matters more than the skew. Port budgets count from the mean register
+arrival, and the 5% derates take about a tenth of the insertion delay from every port window in
+setup and in hold, since a port register shares little clock path with the reference register.
+The top's tree is therefore built without looking at the data paths. Built timing-driven it
+had 27 levels and 604 ps of mean insertion delay at SS, against 17 levels and about 450 ps.
+A hand-built H-tree was not built.
+
+The mean insertion delay of the tile is about 175 ps at SS. The memory clock pins hang on a
+small tree of their own, as described under Floorplan.
 
 
 Power
@@ -779,3 +796,11 @@ credit values above 2. The pipeline model gives both tiles the same credit input
 own. In the message model the drain pipeline from the read edge to the port is folded into the
 read, so entries lost in the tile's output registers at a reset are not shown. The bench covers
 these.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9cd0fbe, the last that changed ``rtl/``. From then on an RTL change
+needs a reason from a report, a review or a failing test, and its commit names that reason. The
+test command measures coverage from the freeze on.

@@ -80,8 +80,45 @@ from = ["bist_start"]
 modes = ["bist"]
 reason = "a level from the tester, asynchronous to clk, into a two-stage synchronizer"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains, one at each join between the top's clock tree and a tile's"
+
+# bits 51:48 and 39:32 of a credit channel word are zero in a configuration request, and the
+# credit return and initial credit types ignore bits 59:16
+[[allow]]
+what = "unread_input"
+names = [
+    "credit_data[32]", "credit_data[33]", "credit_data[34]", "credit_data[35]", "credit_data[36]",
+    "credit_data[37]", "credit_data[38]", "credit_data[39]", "credit_data[48]", "credit_data[49]",
+    "credit_data[50]", "credit_data[51]", "credit_data[96]", "credit_data[97]", "credit_data[98]",
+    "credit_data[99]", "credit_data[100]", "credit_data[101]", "credit_data[102]",
+    "credit_data[103]", "credit_data[112]", "credit_data[113]", "credit_data[114]",
+    "credit_data[115]", "credit_data[160]", "credit_data[161]", "credit_data[162]",
+    "credit_data[163]", "credit_data[164]", "credit_data[165]", "credit_data[166]",
+    "credit_data[167]", "credit_data[176]", "credit_data[177]", "credit_data[178]",
+    "credit_data[179]", "credit_data[224]", "credit_data[225]", "credit_data[226]",
+    "credit_data[227]", "credit_data[228]", "credit_data[229]", "credit_data[230]",
+    "credit_data[231]", "credit_data[240]", "credit_data[241]", "credit_data[242]",
+    "credit_data[243]", "credit_data[288]", "credit_data[289]", "credit_data[290]",
+    "credit_data[291]", "credit_data[292]", "credit_data[293]", "credit_data[294]",
+    "credit_data[295]", "credit_data[304]", "credit_data[305]", "credit_data[306]",
+    "credit_data[307]", "credit_data[352]", "credit_data[353]", "credit_data[354]",
+    "credit_data[355]", "credit_data[356]", "credit_data[357]", "credit_data[358]",
+    "credit_data[359]", "credit_data[368]", "credit_data[369]", "credit_data[370]",
+    "credit_data[371]", "credit_data[416]", "credit_data[417]", "credit_data[418]",
+    "credit_data[419]", "credit_data[420]", "credit_data[421]", "credit_data[422]",
+    "credit_data[423]", "credit_data[432]", "credit_data[433]", "credit_data[434]",
+    "credit_data[435]", "credit_data[480]", "credit_data[481]", "credit_data[482]",
+    "credit_data[483]", "credit_data[484]", "credit_data[485]", "credit_data[486]",
+    "credit_data[487]", "credit_data[496]", "credit_data[497]", "credit_data[498]",
+    "credit_data[499]"
+]
+reason = "the reserved bits of every credit channel word (51:48 and 39:32 of each port's 64) are not read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL declares the ports with the outputs tied low"
