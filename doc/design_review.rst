@@ -58,8 +58,10 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        asynchronous input in bist.
      - Sign-off early runs of both levels in all three modes pass with no unconstrained
        endpoint (``make check``); sign-off slack on the routed tile passes in all three modes;
-       the shift simulation passes through all 36 chains (``make check-scan``). A whole
-       sign-off run of the top is not recorded yet.
+       the shift simulation passes through all 36 chains (``make check-scan``). The whole
+       sign-off run of the tile passes in all three modes (the run record of the tile's
+       sign-off); the top's whole run is recorded with its open items (the run record of the
+       top's sign-off).
    * - R5
      - A reset in mid-traffic loses or invents credits because the writer is not reset, and a
        request outstanding at the reset never gets its status packet.
@@ -102,14 +104,19 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - Lanes registered in the south band, reaching the tile pins by about 35% of the next
        cycle. Tile and top budgets add to one period.
      - Flat timing across both levels with extracted parasitics; the budget table in the
-       specification. Not covered yet, because no flat timing run is recorded.
+       specification. Flat timing of the routed chip (``make check-flat-timing``) finds no
+       lane path among its misses: setup fails by 40.4 ps on the descrambler's lane logic and
+       the credit inputs, hold by 4.1 ps on the credit inputs (the run record of the top's
+       routing).
    * - R9
      - An 80 um spine holds about 1,960 horizontal tracks against about 2,400 wires crossing its
        centre.
      - medium
      - Spine about 110 um, die about 730 x 365 um.
-     - Top global route congestion map and the run record of the spine height. Not covered
-       yet, because no top global route is recorded.
+     - Top global route congestion map and the run record of the top's routing. The 124.4 um
+       spine routes with no router marker, but its overfull edges gather at its south edge
+       between columns 1 and 2, and runs with more repair buffers overflowed there. Not
+       closed.
    * - R10
      - Every macro input needs 50 ps of hold at every corner. A scan flop and the BIST
        multiplexer give about 49 ps at FF, so about 1,200 inputs a tile need three to five delay
@@ -119,9 +126,8 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        plan hung the macro clock pins on the leaf buffers of their input registers; in layout
        that clocked them 70 to 93 ps late, so they now hang on a small tree of their own about
        50 ps ahead of the registers, and their inputs need no hold cells.
-     - Sign-off slack on the routed tile at every corner, hold +3.0 ps (the run record of the
-       tile's routing). Flat timing, which reads hold inside a block a few ps worse, is not
-       run yet.
+     - Sign-off slack on the routed tile at every corner, hold +7.5 ps (the run record of the
+       tile's sign-off). Flat timing reads hold inside every tile at +8.0 ps at FF.
    * - R11
      - Repeating the bus at W/4 for columns 0 and 1 runs it twice over column 1, about 3,650
        wires against about 2,900 tracks.
@@ -130,8 +136,9 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        columns 0 and 3. Only release and read enable are equalized.
      - Scheduler pipeline model with unequal bus latency; ``+test=workload`` checks that the
        entries of every port arrive in line order, and so in order within every bank. The top
-       global route congestion at every spine cut is not covered yet, because no top global
-       route is recorded.
+       global route congestion map (the run record of the top's routing) puts the worst cut
+       at the spine's south edge between columns 1 and 2, where the centre trunk meets the
+       pins of tiles 2 and 4. Not closed.
    * - S1
      - Clause 91 transcoding with its five-bit XOR corrupts about half of the data blocks on a
        real 1.6TBASE-R link, which uses Clause 119.

@@ -2,6 +2,9 @@ source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 load_stage final
 set block [ord::get_db_block]
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
 
 # parasitics of each corner from the sign-off extraction when its SPEF files are given
 # (ECO_SPEF_DIR with slow.spef, typical.spef and fast.spef), else from the routing stage's
@@ -20,6 +23,13 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     puts "eco: setup and hold are met, nothing to change"
+} elseif {[llength [info procs eco_repair]]} {
+    # the flow's hooks may bring a routed repair of the router's own: repair on the extracted
+    # wires, incremental routing and extraction, a round taken back when it loses
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    eco_repair
+    global_connect
+    check_placement -verbose
 } else {
     # only new and resized cells move: every placed cell is locked around legalisation
     remove_fillers

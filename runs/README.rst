@@ -120,3 +120,53 @@ stage did not produce that figure.
      - 0
      - 0
      - 173,794 (tiles included)
+   * - :doc:`tile_fill_grid`
+     - 4843ab6
+     - pcs_tile
+     - sign-off LVS and IR drop
+     - -
+     - -
+     - -
+     - 0
+     - 5 (router), 0 (sign-off)
+     - IR drop 1.15% to 0.32%
+   * - :doc:`extraction_views`
+     - b480868
+     - both
+     - routed, timed on SPEF
+     - -100.3 (top)
+     - -51,761
+     - +3.5
+     - 0
+     - 0
+     - -
+   * - :doc:`top_clock_tree`
+     - 0efc595 to 2a40f66
+     - quenda_pcs
+     - clock tree (four trees), routing of two
+     - -0.1 to -102.9 after the tree
+     - -
+     - -25.7 to +0.7
+     - up to 108,875
+     - up to 1,420
+     - -
+   * - :doc:`signoff_tile`
+     - 98a4cb6
+     - pcs_tile
+     - whole sign-off, SIGNOFF PASS
+     - +29.3
+     - 0
+     - +7.5
+     - 0
+     - 0 (sign-off)
+     - 4,596 (cells)
+   * - :doc:`route_top`
+     - 4bd78d7
+     - quenda_pcs
+     - detailed route, ECO, GDS, flat timing
+     - -43.9 (flat -40.4)
+     - -13,612
+     - -1.0 (flat -4.1)
+     - 0
+     - 0
+     - 173,360 (tiles included)

@@ -2,28 +2,66 @@
 Routing of the top
 ==================
 
-With the floorplan fixes of the trial (see :doc:`route_top_trial`) and the routed tile's abstract,
-the top routed in the flow at commit 1461045: clock tree in 118 s, routing in 454 s, no router
-marker. Timing extracted by the router at SS:
+The top is routed in the flow (``make all``) with no router marker at commit 4bd78d7, with the
+tile's routed views, the SLVT timing-driven tree of :doc:`top_clock_tree`, hold repair in func
+and then on the test pins' paths in shift, and the constraint fixes for scan paths and the
+asynchronous inputs. Clock tree 99 s, routing 445 s, ECO stage 72 s, GDS merge 178 s at 8
+threads. Figures at SS with the router's own extraction, which sign-off's reads about 1.5% of
+clock delay slower (:doc:`extraction_views`):
 
-=================== ==========
-figure              value
-=================== ==========
-setup WNS (ps)      -79.0
-setup TNS (ps)      -17,309
-hold WNS (ps)       -10.9
-router markers      0
-area (um2)          173,794 (67%, tiles included)
-=================== ==========
+=================== ============= ===============
+figure              routed        after the ECO
+=================== ============= ===============
+setup WNS (ps)      -40.2         -43.9
+setup TNS (ps)      -8,414        -13,612
+hold WNS (ps)       -15.2         -1.0
+router markers      0             0
+cells               138,418       139,251
+area (um2)          173,360 (67%, tiles included)
+=================== ============= ===============
 
-The worst setup paths run from the ``credit_data`` ports into ``u_north_io.credit_word_in``. The
-capture clock reaches the north band at about 504 ps against 596 ps at the launch side's mean
-arrival, which sets the 65% input delay, so the register loses about 90 ps of its 35% share. The
-mean register insertion delay of the top is 541 ps at SS, and the tile clock pins arrive at 374
-to 432 ps. The remedy is in the clock structure: the plan's H-tree with a short trunk to the
-north band, so that the band's registers sit near the mean arrival, in place of the stock tree
-builder. That run has not been made. Sign-off has not been run on this layout.
+Flat timing of the chip on the ECO stage's netlists and SPEFs (``make check-flat-timing``,
+six sessions of about 22 s)::
+
+  func   SS     setup           -40.4       -11763.4        550
+  func   FF     hold             -4.1          -89.8         55
+  shift  SS     setup          1728.1            0.0          0
+  hold inside one tile: +23.2 ps at SS and +8.0 ps at FF, against +7.5 ps at the tile's sign-off
+
+The worst setup paths run from ``u_marker_remove.out_index`` into ``u_descrambler.blk_lane``
+(four endpoints, -34 to -40 ps) and from the credit inputs into
+``u_north_io.credit_word_in``. A credit input has 65% of the period outside, and the derates
+take about a tenth of the 460 ps mean insertion delay on each side, so setup and hold leave its
+wire and buffers a window of some tens of ps. The hold repair pads these paths at FF and the
+padding is then too slow at SS, which is where the ECO stage traded hold (-15.2 to -1.0 ps)
+for setup TNS. The ECO stage's repair at the top is not a fix for misses of this size: on an
+earlier layout with 1,051 failing ends it inserted 11,430 buffers with every placed cell locked
+and made setup worse (-100 to -404 ps).
+
+Routing is sensitive to the number of repair buffers. The spine's south edge between tile
+columns 1 and 2, where the block bus meets about 1,900 tile pins on each 170 um edge, carries
+most of the overfull global-route edges (12,776 in this run's congestion map). Three runs
+failed there: the tree built without timing (9,276 hold buffers, 1,420 router markers), a run
+whose shift-mode hold repair also ran the electrical repair at the top (81,265 buffers,
+GRT-0232 on congestion), and one with 530 router markers after the hold repair of 10,361 port
+registers (south lanes and credit inputs), stopped by hand. The review table's R9 and R11 ask
+for this cut.
+
+===================================== ======== ======== =========== =======================
+run (commit)                          setup    hold     markers     note
+===================================== ======== ======== =========== =======================
+first route (1461045)                 -79.0    -10.9    0           global-route estimates
+LVT tree, SPEF views (b480868)        -100.3   +3.5     0           ECO made it -403.9
+SLVT timing-driven (0efc595)          -68.0    -12.7    2           first SPEF-timed route
+without timing (6f226d7)              -230     -        1,420       stopped
+electrical repair at the top          -        -        -           GRT-0232
+this run (4bd78d7)                    -43.9    -1.0     0           after the ECO stage
+===================================== ======== ======== =========== =======================
 
 .. image:: ../doc/pictures/quenda_pcs_route.png
 
 The routed top.
+
+.. image:: ../doc/pictures/quenda_pcs_congestion.png
+
+Global-route edges over capacity, concentrated in the spine between columns 1 and 2.

@@ -75,6 +75,13 @@ modes = ["func", "bist"]
 reason = "asynchronous reset pin, taken only by the two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_stage"]
+modes = ["shift"]
+reason = "the tester holds rst_n steady through a scan test; the pin still enters only the two-stage reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["bist_start"]
 modes = ["bist"]

@@ -1,6 +1,6 @@
 #!/bin/bash
-# the test command of the project: sign-off's function checks and early runs, the flow at full
-# size as far as it goes, the own checks and the unit benches
+# the test command of the project: the flow at full size, the tile's whole sign-off run, the
+# top's function and layout checks, flat timing, the own checks and the unit benches
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
@@ -24,44 +24,52 @@ step() {
     fi
 }
 
-# sign-off's function checks run beside the flow, on their own cores
-signoff_function() {
-    signoff run signoff/pcs_tile.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci_pcs_tile \
-        && signoff run signoff/quenda_pcs.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci_quenda_pcs
-}
-signoff_function > build/check/signoff_function.log 2>&1 &
+# sign-off's function checks of the top run beside the flow, on their own cores
+signoff run signoff/quenda_pcs.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_quenda_pcs > build/check/signoff_function.log 2>&1 &
 function_job=$!
 
 step model python3 -m pytest -q model -p no:cacheprovider
 step model_vectors python3 model/gen_vectors.py --check
+
+# the tile first, then its whole sign-off run beside the top's flow
+step flow_pcs_tile make pcs_tile-route pcs_tile-gds views PNR_THREADS=8 SYNTH_THREADS=8
+signoff run signoff/pcs_tile.toml -j 4 > build/check/signoff_pcs_tile.log 2>&1 &
+tile_job=$!
 step flow make all PNR_THREADS=8 SYNTH_THREADS=8
 step equiv make equiv
 step equiv_bad_input tests/cases/equiv_one_gate.sh
-step routed_pcs_tile signoff run signoff/pcs_tile.toml --only routing,slack -j 4 \
-    --out build/signoff/ci_pcs_tile_routed
-step early_pcs_tile signoff run signoff/pcs_tile.toml --early build/pcs_tile/scan.def -j 4 \
-    --out build/signoff/ci_pcs_tile.early
-step early_quenda_pcs signoff run signoff/quenda_pcs.toml --early build/quenda_pcs/scan.def -j 4 \
-    --out build/signoff/ci_quenda_pcs.early
+step routed_quenda_pcs signoff run signoff/quenda_pcs.toml \
+    --only structure,placement,macros,grid,routing,lvs,slack,clocks,electrical,sdc,constrained,exceptions,crossings -j 6 \
+    --out build/signoff/ci_quenda_pcs_routed
 step check_floorplan make check-floorplan
 step check_slvt make check-slvt
 step check_macro_slack make check-macro-slack
 step check_drain_latency make check-drain-latency
 step check_reset_x make check-reset-x
 step check_scan make check-scan
+step check_power_sources make check-power-sources
+step check_bist_netlist make check-bist-netlist
+step check_flat_timing make check-flat-timing PNR_THREADS=4
 step check_tests make check-tests
 step units make units
 
-start=$SECONDS
-if wait "$function_job"; then
-    passed=$((passed + 1))
-    echo "pass signoff_function ($((SECONDS - start)) s after the rest)"
-else
-    failed=$((failed + 1))
-    failures+=("signoff_function")
-    echo "FAIL signoff_function (build/check/signoff_function.log)"
-fi
-grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|fail |note: survivor" build/check/signoff_function.log
+# the background runs; a run that ends OPEN passes, since all that failed is on the pending list
+wait_for() {
+    local name=$1 job=$2 log=$3
+    local start=$SECONDS
+    if wait "$job"; then
+        passed=$((passed + 1))
+        echo "pass $name ($((SECONDS - start)) s after the rest)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($log)"
+    fi
+    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|fail |note: survivor" "$log"
+}
+wait_for signoff_pcs_tile "$tile_job" build/check/signoff_pcs_tile.log
+wait_for signoff_function "$function_job" build/check/signoff_function.log
 
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

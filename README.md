@@ -9,17 +9,17 @@ banks. Eight drain ports on the north edge carry the entries to the capture writ
 is a top `quenda_pcs` with eight hardened tiles `pcs_tile` and 80 SRAM macros, with memory BIST
 and scan. The chip carries two instances, one for each direction of the link.
 
-![Top level after placement](doc/pictures/quenda_pcs_place.png)
+![The routed top](doc/pictures/quenda_pcs_route.png)
 
-The top after placement: eight tiles in two rows, the spine between them, port bands along the
-north, south and east edges (run `place_north_reset` in runs/).
+The routed top: eight tiles in two rows, the spine between them, port bands along the north,
+south and east edges (runs/route_top.rst).
 
-**Not signed off.** Both levels are synthesized, placed and scan-stitched at full size, and the
-tile is routed with sign-off's routing and slack checks passing. The top routes with no router
-marker but misses setup by 79 ps and hold by 10.9 ps at the north band's credit registers. The
-whole sign-off run has not been made at either level.
-The figures below come from commit b172818 unless a row names another run; the top's routing
-figures come from commit 1461045.
+**Tile signed off, top not signed off.** The tile `pcs_tile` passes the whole sign-off run
+(SIGNOFF PASS, 27 checks, all three modes). The top `quenda_pcs` is routed to GDS with scan and
+its clock tree, with no router marker, but misses setup by about 44 ps on the routed layout and
+its whole sign-off run has open and failing items, listed in signoff/pending and below. The RTL
+is frozen at commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures come from
+commit 4bd78d7 (`make all` at PNR_THREADS=8, which repeats exactly), unless a row names a run.
 
 ## Targets
 
@@ -27,61 +27,69 @@ figures come from commit 1461045.
 |---|---|---|---|
 | throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
 | blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
-| setup, tile, every mode and corner, extracted | 0 ps | +14.9 ps | runs/route_tile.rst (sign-off slack) |
-| hold, tile, every mode and corner, extracted | 0 ps | +3.0 ps | runs/route_tile.rst (sign-off slack) |
-| setup and hold, top, SS, extracted by the router | 0 ps | setup -79.0 ps, hold -10.9 ps | runs/route_top.rst |
-| flat timing across both levels | 0 ps | not run | open |
-| setup slack at macro pins | at least 30 ps | 141 ps in the tile at placement (ideal clocks); not yet on the routed tile | `make check-macro-slack` |
+| setup and hold, tile, every mode and corner, extracted | 0 ps | setup +29.3 ps, hold +7.5 ps | runs/signoff_tile.rst (sign-off slack) |
+| setup and hold, top, SS and FF, extracted by the router | 0 ps | setup -43.9 ps (TNS -13.6 ns), hold -1.0 ps | runs/route_top.rst |
+| flat timing across both levels, every mode | 0 ps | setup -40.4 ps at SS (550 ends), hold -4.1 ps at FF (55 ends); hold inside a tile +8.0 ps at FF | `make check-flat-timing`, runs/route_top.rst |
+| setup slack at macro pins | at least 30 ps | 72.5 ps on the routed tile | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
 | SLVT share | at most 28% | 4.0% at synthesis (flat) | `make check-slvt` |
 | scan chains | 36, lengths within 10% | 36 of 2,453 or 2,454 flops (0.04%), shift through every chain passes | runs/scan_stitch.rst, `make check-scan` |
 | BIST through packets, names a failing macro | every macro | all 80, 2,593 cycles (RTL) | `+test=bist`, `+test=bist_fault` |
-| routed flat BIST simulation | under 50,000 cycles | not run | open |
+| routed flat BIST simulation | under 50,000 cycles | 2,903 cycles on the routed netlists, all 80 macros | `make check-bist-netlist` |
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | tile routed to M6 (sign-off routing check); top routed with no router marker, not yet checked by sign-off | runs/route_tile.rst, runs/route_top.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | not run | open |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 23 of 30 | signoff/pending |
-| tile size | about 36,000 cells (plan) | 20,870 at synthesis | runs/synth_first.rst |
-| top size, own logic | about 36,000 cells (plan) | 85,795 at synthesis | runs/synth_first.rst |
+| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top routed with no router marker | runs/signoff_tile.rst, runs/route_top.rst |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top in runs/signoff_top.rst | sign-off ir |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | signoff/pending |
+| coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
+| tile size | about 36,000 cells (plan) | 20,860 at synthesis | runs/synth_first.rst |
+| top size, own logic | about 36,000 cells (plan) | 86,808 at synthesis | runs/synth_first.rst |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst), the interface reference
 (doc/interface.rst) and the review table (doc/design_review.rst); the Python reference model;
-two Murphi models (`make model`, outside CI); the complete RTL; the self-checking top testbench
-and the tile testbench; sign-off's lock, design, bench and mutant checks of the tile, and lock,
-design and bench of the top; constraints for the three modes; synthesis, floorplan, power grid,
-placement and scan stitching of both levels; equivalence of the stitched netlists with the RTL;
-the tile's clock tree, routing, GDS merge and routed views, with sign-off's routing and slack
-checks passing on it.
+two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self-checking top
+testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
+power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
+abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
+tile's whole sign-off run; the routed BIST simulation; the own checks listed in the table.
 
-Open: the top's mutant score (23 of 30); the top's timing after routing (its clock tree is the
-stock builder's, not the planned H-tree), and routing the top in the test command; flat timing;
-IR drop; the routed BIST simulation; macro-pin slack on routed layouts; and every other sign-off
-check of a whole run (gate simulation, DRC, LVS, power, clocks, electrical at the top).
-signoff/pending lists each open sign-off item with its figure, and doc/design_review.rst marks
-the review cases that no run covers yet.
+Open, each with its figure in signoff/pending:
+
+* the top's setup after routing (-43.9 ps in the router's extraction, -40.4 ps flat), on
+  internal paths into the descrambler and on the credit inputs, whose 65% input budget leaves
+  a window of a few tens of ps between setup and hold once 5% derates act on about 460 ps of
+  clock insertion delay. Three trees were tried (runs/top_clock_tree.rst);
+* routing congestion at the spine's south edge between tile columns 1 and 2, where the block
+  bus meets about 1,900 tile pins on each 170 um edge; some runs overflowed there
+  (runs/route_top.rst);
+* the top's mutant score (25 of 30 against 26): the sign-off tool's equivalence proofs of the
+  survivors need about 40 GB each and are killed for memory on this machine;
+* the remaining items of the top's whole sign-off run, in runs/signoff_top.rst.
 
 ## Use
 
 The test command is `make check` (tests/check.sh). It runs the model's tests, the flow at full
-size (both levels through scan stitching, the tile through routing), the equivalence check,
-sign-off's routing and slack checks on the routed tile, its function checks and early runs on
-both levels, the project's own checks and the unit benches, and closes with a line
-`N passed, M failed`.
+size (both levels to GDS, with the ECO stage and the tile's routed views), the equivalence check,
+the tile's whole sign-off run, the top's function checks (lock, design, bench, coverage, mutants)
+and its layout and timing checks, flat timing, the project's own checks and the unit benches,
+and closes with a line `N passed, M failed`. A sign-off run that ends OPEN (every failure on the
+pending list) counts as passed.
 
 | command | what it does |
 |---|---|
-| `make` | both levels through scan stitching, and the tile through clock tree, routing, GDS and its routed views |
-| `make quenda_pcs-route` | the top's clock tree and routing (`-cts`, `-route`, `-gds`, `-eco` for either level) |
+| `make` | both levels to GDS, the tile's routed views and the pictures |
+| `make quenda_pcs-route` | one stage of the top after placement (`-cts`, `-route`, `-eco`, `-gds`; the same for `pcs_tile`) |
 | `make pcs_tile-place` | one stage of one level (`-synth`, `-floorplan`, `-pdn`, `-place`, `-scan`, `-pictures`) |
 | `make views` | the tile's abstract and its timing views, one corner a session |
+| `make check-flat-timing` | the chip timed flat, every mode, setup at SS and hold at SS and FF |
+| `make check-bist-netlist` | BIST through configuration packets on the routed netlists |
 | `make units` | the unit benches in tests/units |
 | `make checks` | the own checks in scripts/ and their bad-input tests |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `signoff run signoff/pcs_tile.toml` | the sign-off of the tile, then the same for `quenda_pcs.toml` |
+| `signoff run signoff/pcs_tile.toml` | the whole sign-off of the tile, then the same for `quenda_pcs.toml` |
 
 Tools needed: the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Python 3 with
 pytest, and the synthesis, place-and-route, simulation and equivalence tools described in
