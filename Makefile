@@ -138,6 +138,9 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cts.odb $(call stamp,flow/$(PREFIX_$(1))_
 	@echo "routing of $(1)"
 	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_route.tcl,$(BUILD)/$(1)/route)
 
+# the routing stage also writes the database after global routing
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/final.odb ;
+
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_eco.odb $(GDS_LEFS_$(1)) $(if $(GDS_BLOCKS_$(1)),$(BUILD)/pcs_tile/final.gds) \
 		$(call stamp,scripts/merge_gds.py)
 	@echo "GDS of $(1)"
