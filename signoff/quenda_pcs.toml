@@ -124,8 +124,10 @@ names = [
 ]
 reason = "the reserved bits of every credit channel word (51:48 and 39:32 of each port's 64) are not read"
 
+# the tiles' scan inputs are tied low in the synthesized netlist and driven by the chains after
+# stitching; with scan_en at 0 a tile never reads them, so both netlists are compared with them low
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL declares the ports with the outputs tied low"

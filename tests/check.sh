@@ -24,11 +24,6 @@ step() {
     fi
 }
 
-# sign-off's function checks of the top run beside the flow, on their own cores
-signoff run signoff/quenda_pcs.toml --only lock,design,bench,coverage,mutants -j 3 \
-    --out build/signoff/ci_quenda_pcs > build/check/signoff_function.log 2>&1 &
-function_job=$!
-
 step model python3 -m pytest -q model -p no:cacheprovider
 step model_vectors python3 model/gen_vectors.py --check
 
@@ -40,7 +35,7 @@ step flow make all PNR_THREADS=8 SYNTH_THREADS=8
 step equiv make equiv
 step equiv_bad_input tests/cases/equiv_one_gate.sh
 step routed_quenda_pcs signoff run signoff/quenda_pcs.toml \
-    --only structure,placement,macros,grid,routing,lvs,slack,clocks,electrical,sdc,constrained,exceptions,crossings -j 6 \
+    --only structure,placement,macros,grid,routing,lvs,slack,clocks,electrical,sdc,constrained,exceptions,crossings -j 4 \
     --out build/signoff/ci_quenda_pcs_routed
 step check_floorplan make check-floorplan
 step check_slvt make check-slvt
@@ -54,7 +49,14 @@ step check_flat_timing make check-flat-timing PNR_THREADS=4
 step check_tests make check-tests
 step units make units
 
-# the background runs; a run that ends OPEN passes, since all that failed is on the pending list
+# the top's function checks come last and alone: a sign-off run of the top holds some 15 GB, and
+# the mutant check's equivalence proofs some 30 to 40 GB each, so two top runs at once, or one
+# beside the proofs, get killed for memory on a machine of 47 GB
+step signoff_function signoff run signoff/quenda_pcs.toml --only lock,design,bench,coverage,mutants -j 2 \
+    --out build/signoff/ci_quenda_pcs
+grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|fail |note: survivor" build/check/signoff_function.log
+
+# the tile's run in the background; a run that ends OPEN passes, since all that failed is on the pending list
 wait_for() {
     local name=$1 job=$2 log=$3
     local start=$SECONDS
@@ -69,7 +71,6 @@ wait_for() {
     grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|fail |note: survivor" "$log"
 }
 wait_for signoff_pcs_tile "$tile_job" build/check/signoff_pcs_tile.log
-wait_for signoff_function "$function_job" build/check/signoff_function.log
 
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
