@@ -38,6 +38,27 @@ for setup TNS. The ECO stage's repair at the top is not a fix for misses of this
 earlier layout with 1,051 failing ends it inserted 11,430 buffers with every placed cell locked
 and made setup worse (-100 to -404 ps).
 
+The ECO stage then took the router's own routed repair (a hook in tools/route_hooks.tcl), which
+times the extracted wires, routes and extracts incrementally and takes back a round that
+loses. In the test command's build of commit 4812a34 (a clean clone, the same layout to the
+ECO stage) it gave, in six rounds and 272 s:
+
+=================== ============= ===============
+figure              routed        after the ECO
+=================== ============= ===============
+setup WNS (ps)      -40.2         -21.7
+setup TNS (ps)      -8,414        -2,818
+hold WNS (ps)       -15.2         +0.8
+router markers      0             0
+cells               138,418       139,324
+=================== ============= ===============
+
+and flat timing (same build)::
+
+  func   SS     setup           -17.1        -1514.5        282
+  func   FF     hold             -2.2         -120.9        191
+  hold inside one tile: +23.2 ps at SS and +8.0 ps at FF
+
 Routing is sensitive to the number of repair buffers. The spine's south edge between tile
 columns 1 and 2, where the block bus meets about 1,900 tile pins on each 170 um edge, carries
 most of the overfull global-route edges (12,776 in this run's congestion map). Three runs
@@ -55,7 +76,8 @@ LVT tree, SPEF views (b480868)        -100.3   +3.5     0           ECO made it 
 SLVT timing-driven (0efc595)          -68.0    -12.7    2           first SPEF-timed route
 without timing (6f226d7)              -230     -        1,420       stopped
 electrical repair at the top          -        -        -           GRT-0232
-this run (4bd78d7)                    -43.9    -1.0     0           after the ECO stage
+ECO by OpenROAD's repair (4bd78d7)    -43.9    -1.0     0           after the ECO stage
+ECO by the routed repair (4812a34)    -21.7    +0.8     0           flat -17.1 and -2.2
 ===================================== ======== ======== =========== =======================
 
 .. image:: ../doc/pictures/quenda_pcs_route.png

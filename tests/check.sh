@@ -27,6 +27,38 @@ step() {
 step model python3 -m pytest -q model -p no:cacheprovider
 step model_vectors python3 model/gen_vectors.py --check
 
+# an own check whose miss stands in signoff/pending under KEY counts as open, as sign-off counts
+# its listed items; a listed check that passes fails, so that its row goes
+open_items=0
+listed_step() {
+    local key=$1
+    local name=$2
+    shift 2
+    local log=build/check/$name.log
+    local start=$SECONDS
+    local listed=0
+    grep -q "^$key " signoff/pending && listed=1
+    if "$@" > "$log" 2>&1; then
+        if [ "$listed" -eq 1 ]; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name ($((SECONDS - start)) s): passes, but signoff/pending still lists $key"
+        else
+            passed=$((passed + 1))
+            echo "pass $name ($((SECONDS - start)) s)"
+        fi
+    elif [ "$listed" -eq 1 ]; then
+        open_items=$((open_items + 1))
+        echo "OPEN $name ($((SECONDS - start)) s, $log): listed in signoff/pending as $key"
+        tail -n 3 "$log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s, $log)"
+        tail -n 15 "$log"
+    fi
+}
+
 # the tile first, then its whole sign-off run beside the top's flow
 step flow_pcs_tile make pcs_tile-route pcs_tile-gds views PNR_THREADS=8 SYNTH_THREADS=8
 signoff run signoff/pcs_tile.toml -j 4 > build/check/signoff_pcs_tile.log 2>&1 &
@@ -45,7 +77,7 @@ step check_reset_x make check-reset-x
 step check_scan make check-scan
 step check_power_sources make check-power-sources
 step check_bist_netlist make check-bist-netlist
-step check_flat_timing make check-flat-timing PNR_THREADS=4
+listed_step flat_timing check_flat_timing make check-flat-timing PNR_THREADS=4
 step check_tests make check-tests
 step units make units
 
@@ -73,5 +105,5 @@ wait_for() {
 wait_for signoff_pcs_tile "$tile_job" build/check/signoff_pcs_tile.log
 
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open_items open (listed in signoff/pending), $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,10 +16,11 @@ south and east edges (runs/route_top.rst).
 
 **Tile signed off, top not signed off.** The tile `pcs_tile` passes the whole sign-off run
 (SIGNOFF PASS, 27 checks, all three modes). The top `quenda_pcs` is routed to GDS with scan and
-its clock tree, with no router marker, but misses setup by about 44 ps on the routed layout and
-its whole sign-off run has open and failing items, listed in signoff/pending and below. The RTL
-is frozen at commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures come from
-commit 4bd78d7 (`make all` at PNR_THREADS=8, which repeats exactly), unless a row names a run.
+its clock tree, with no router marker, but misses setup by 17 to 22 ps on the routed layout,
+and its sign-off has open items, listed in signoff/pending and below. The RTL is frozen at
+commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures come from the test
+command's build of commit 4812a34 in a clean clone (`make all` at PNR_THREADS=8, which repeats
+exactly), unless a row names a run.
 
 ## Targets
 
@@ -28,9 +29,9 @@ commit 4bd78d7 (`make all` at PNR_THREADS=8, which repeats exactly), unless a ro
 | throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
 | blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
 | setup and hold, tile, every mode and corner, extracted | 0 ps | setup +29.3 ps, hold +7.5 ps | runs/signoff_tile.rst (sign-off slack) |
-| setup and hold, top, SS and FF, extracted by the router | 0 ps | setup -43.9 ps (TNS -13.6 ns), hold -1.0 ps | runs/route_top.rst |
-| flat timing across both levels, every mode | 0 ps | setup -40.4 ps at SS (550 ends), hold -4.1 ps at FF (55 ends); hold inside a tile +8.0 ps at FF | `make check-flat-timing`, runs/route_top.rst |
-| setup slack at macro pins | at least 30 ps | 72.5 ps on the routed tile | `make check-macro-slack` |
+| setup and hold, top, SS and FF, extracted by the router | 0 ps | setup -21.7 ps (TNS -2.8 ns), hold +0.8 ps | runs/route_top.rst |
+| flat timing across both levels, every mode | 0 ps | setup -17.1 ps at SS (282 ends), hold -2.2 ps at FF (191 ends); hold inside a tile +8.0 ps at FF | `make check-flat-timing`, runs/route_top.rst |
+| setup slack at macro pins | at least 30 ps | 72.5 ps on the routed tile, with its SPEF | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
 | SLVT share | at most 28% | 4.0% at synthesis (flat) | `make check-slvt` |
 | scan chains | 36, lengths within 10% | 36 of 2,453 or 2,454 flops (0.04%), shift through every chain passes | runs/scan_stitch.rst, `make check-scan` |
@@ -58,10 +59,11 @@ tile's whole sign-off run; the routed BIST simulation; the own checks listed in 
 
 Open, each with its figure in signoff/pending:
 
-* the top's setup after routing (-43.9 ps in the router's extraction, -40.4 ps flat), on
-  internal paths into the descrambler and on the credit inputs, whose 65% input budget leaves
-  a window of a few tens of ps between setup and hold once 5% derates act on about 460 ps of
-  clock insertion delay. Three trees were tried (runs/top_clock_tree.rst);
+* the top's setup after routing (-21.7 ps in the router's extraction, -17.1 ps flat) and flat
+  hold at FF (-2.2 ps), on the descrambler's lane logic and on the credit inputs, whose 65%
+  input budget leaves a window of a few tens of ps between setup and hold once 5% derates act
+  on about 460 ps of clock insertion delay. Four trees were tried (runs/top_clock_tree.rst);
+  the test command counts the flat timing check as open while signoff/pending lists it;
 * routing congestion at the spine's south edge between tile columns 1 and 2, where the block
   bus meets about 1,900 tile pins on each 170 um edge; some runs overflowed there
   (runs/route_top.rst);
