@@ -105,8 +105,8 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        cycle. Tile and top budgets add to one period.
      - Flat timing across both levels with extracted parasitics; the budget table in the
        specification. Flat timing of the routed chip (``make check-flat-timing``) finds no
-       lane path among its misses: setup fails by 40.4 ps on the descrambler's lane logic and
-       the credit inputs, hold by 4.1 ps on the credit inputs (the run record of the top's
+       lane path among its misses: setup fails by 17.1 ps on the descrambler's lane logic and
+       the credit inputs, hold by 2.2 ps at FF (the run record of the top's
        routing).
    * - R9
      - An 80 um spine holds about 1,960 horizontal tracks against about 2,400 wires crossing its

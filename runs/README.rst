@@ -170,3 +170,13 @@ stage did not produce that figure.
      - 0
      - 0
      - 173,360 (tiles included)
+   * - :doc:`route_top`
+     - 4812a34
+     - quenda_pcs
+     - ECO by the routed repair, flat timing (test command's build)
+     - -21.7 (flat -17.1)
+     - -2,818
+     - +0.8 (flat -2.2)
+     - 0
+     - 0
+     - 173,430 (tiles included)
