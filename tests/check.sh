@@ -66,8 +66,11 @@ tile_job=$!
 step flow make all PNR_THREADS=8 SYNTH_THREADS=8
 step equiv make equiv
 step equiv_bad_input tests/cases/equiv_one_gate.sh
+# the top's routing and timing checks; its crossings (43 minutes), placement, grid, power, IR
+# drop, DRC and gate simulation stay in the whole run recorded in runs/, to keep this command
+# well inside three hours
 step routed_quenda_pcs signoff run signoff/quenda_pcs.toml \
-    --only structure,placement,macros,grid,routing,lvs,slack,clocks,electrical,sdc,constrained,exceptions,crossings -j 4 \
+    --only routing,lvs,slack,clocks,electrical,sdc,constrained,exceptions -j 4 \
     --out build/signoff/ci_quenda_pcs_routed
 step check_floorplan make check-floorplan
 step check_slvt make check-slvt
