@@ -180,3 +180,13 @@ stage did not produce that figure.
      - 0
      - 0
      - 173,430 (tiles included)
+   * - :doc:`signoff_top`
+     - 4812a34
+     - quenda_pcs
+     - sign-off in parts
+     - -16.8 (sign-off)
+     - -
+     - -9.2 (sign-off, FF)
+     - 0
+     - -
+     - -

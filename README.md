@@ -41,7 +41,7 @@ exactly), unless a row names a run.
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
 | routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top routed with no router marker | runs/signoff_tile.rst, runs/route_top.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top in runs/signoff_top.rst | sign-off ir |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 10.3% at the south edge, VSS not judged (a bump row off its straps) | sign-off ir, runs/signoff_top.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | signoff/pending |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 | tile size | about 36,000 cells (plan) | 20,860 at synthesis | runs/synth_first.rst |
@@ -69,7 +69,10 @@ Open, each with its figure in signoff/pending:
   (runs/route_top.rst);
 * the top's mutant score (25 of 30 against 26): the sign-off tool's equivalence proofs of the
   survivors need about 40 GB each and are killed for memory on this machine;
-* the remaining items of the top's whole sign-off run, in runs/signoff_top.rst.
+* sign-off of the top, run in parts (runs/signoff_top.rst): slack open (setup -16.8 ps, hold
+  -9.2 ps at FF, credit inputs), slew at 18 repair-buffer inputs, IR drop 10.3% on VDD with a
+  VSS bump row off its straps, the RTL check killed for memory; routing, LVS, DRC, clocks and
+  the constraint checks of the top had no verdict when the session ended.
 
 ## Use
 
