@@ -4,6 +4,16 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
+
+# a full run writes some 25 GB into build/; one that ran out of disk failed late and in many
+# places at once, so too little room fails here, before any step
+need_gb=${CHECK_DISK_GB:-40}
+free_gb=$(df -P -BG build/ | awk 'NR == 2 { sub("G", "", $4); print $4 }')
+echo "free disk under build/: ${free_gb:-unknown} GB (the run needs $need_gb)"
+if ! [ "${free_gb:-0}" -ge "$need_gb" ] 2>/dev/null; then
+    echo "FAIL disk: ${free_gb:-unknown} GB free under build/, fewer than $need_gb"
+    exit 1
+fi
 passed=0
 failed=0
 failures=()
