@@ -74,6 +74,10 @@ step flow_pcs_tile make pcs_tile-route pcs_tile-gds views PNR_THREADS=8 SYNTH_TH
 signoff run signoff/pcs_tile.toml -j 4 > build/check/signoff_pcs_tile.log 2>&1 &
 tile_job=$!
 step flow make all PNR_THREADS=8 SYNTH_THREADS=8
+
+# constraints and taps of each level on its placed layout, in every mode
+step early_pcs_tile signoff run signoff/pcs_tile.toml --early build/pcs_tile/place.def
+step early_quenda_pcs signoff run signoff/quenda_pcs.toml --early build/quenda_pcs/place.def
 step equiv make equiv
 step equiv_bad_input tests/cases/equiv_one_gate.sh
 # the top's routing and timing checks; its crossings (43 minutes), placement, grid, power, IR
