@@ -190,3 +190,13 @@ stage did not produce that figure.
      - 0
      - -
      - -
+   * - :doc:`top_checks_second`
+     - 4812a34
+     - quenda_pcs
+     - early checks, LVS, DRC, router check, extraction compared
+     - -19.6 (router's timer on sign-off's SPEF)
+     - -
+     - -7.4 (same)
+     - 0
+     - 98,589 V6 (sign-off DRC); 38 in sign-off's router check
+     - -

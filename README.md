@@ -16,8 +16,8 @@ south and east edges (runs/route_top.rst).
 
 **Tile signed off, top not signed off.** The tile `pcs_tile` passes the whole sign-off run
 (SIGNOFF PASS, 27 checks, all three modes). The top `quenda_pcs` is routed to GDS with scan and
-its clock tree, with no router marker, but misses setup by 17 to 22 ps on the routed layout,
-and its sign-off has open items, listed in signoff/pending and below. The RTL is frozen at
+its clock tree, with no marker from the router itself, but misses setup by 17 to 22 ps on the
+routed layout, and its sign-off has open items, listed in signoff/pending and below. The RTL is frozen at
 commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures come from the test
 command's build of commit 4812a34 in a clean clone (`make all` at PNR_THREADS=8, which repeats
 exactly), unless a row names a run.
@@ -40,8 +40,8 @@ exactly), unless a row names a run.
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top routed with no router marker | runs/signoff_tile.rst, runs/route_top.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 10.3% at the south edge, VSS not judged (a bump row off its straps) | sign-off ir, runs/signoff_top.rst |
+| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers, but sign-off's router check found 38 markers in its first window | runs/signoff_tile.rst, runs/top_checks_second.rst |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 10.3%, 8 to 10% over most of the die, VSS not judged (a bump row off its straps) | sign-off ir, runs/signoff_top.rst, runs/top_checks_second.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | signoff/pending |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 | tile size | about 36,000 cells (plan) | 20,860 at synthesis | runs/synth_first.rst |
@@ -69,19 +69,28 @@ Open, each with its figure in signoff/pending:
   (runs/route_top.rst);
 * the top's mutant score (25 of 30 against 26): the sign-off tool's equivalence proofs of the
   survivors need about 40 GB each and are killed for memory on this machine;
-* sign-off of the top, run in parts (runs/signoff_top.rst): slack open (setup -16.8 ps, hold
-  -9.2 ps at FF, credit inputs), slew at 18 repair-buffer inputs, IR drop 10.3% on VDD with a
-  VSS bump row off its straps, the RTL check killed for memory; routing, LVS, DRC, clocks and
-  the constraint checks of the top had no verdict when the session ended.
+* sign-off of the top, run in parts (runs/signoff_top.rst, runs/top_checks_second.rst): LVS
+  and the early checks pass; slack open (setup -16.8 ps, hold -9.2 ps at FF, credit inputs,
+  where the router's extraction reads the clock network about 4% faster than sign-off's and
+  so sees 9 ps more hold slack); slew at 18 repair-buffer inputs; IR drop 10.3% on VDD with a
+  VSS bump row off its straps, since the M8 and M9 mesh is too sparse for the tiles' 0.9 W;
+  DRC 98,589 V6 spacing markers in the grid's stacked vias; 38 markers in the first window of
+  sign-off's router check; the RTL check killed for memory. The top's clocks, constraint and
+  exception checks on the routed layout have no verdict yet. Fixes for the grid and its vias
+  are described in runs/top_checks_second.rst and have not been run.
 
 ## Use
 
-The test command is `make check` (tests/check.sh). It runs the model's tests, the flow at full
-size (both levels to GDS, with the ECO stage and the tile's routed views), the equivalence check,
-the tile's whole sign-off run, the top's function checks (lock, design, bench, coverage, mutants)
-and its layout and timing checks, flat timing, the project's own checks and the unit benches,
-and closes with a line `N passed, M failed`. A sign-off run that ends OPEN (every failure on the
-pending list) counts as passed.
+The test command is `make check` (tests/check.sh). It needs 40 GB free under build/. It runs
+the model's tests, the flow at full size (both levels to GDS, with the ECO stage and the tile's
+routed views), sign-off's early checks of both placed levels, the equivalence check, the tile's
+whole sign-off run, the top's LVS and function checks (lock, design, bench, coverage), flat
+timing, the project's own checks and the unit benches, and closes with a line
+`N passed, M open, K failed`. A sign-off run that ends OPEN (every failure on the pending list)
+counts as passed, and an own check that fails while signoff/pending lists it counts as open.
+The top's other sign-off checks take 15 minutes to over four hours each here, and the mutant
+check's proofs 30 to 40 GB each, so they are run outside the test command and recorded in
+runs/.
 
 | command | what it does |
 |---|---|
