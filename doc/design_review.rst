@@ -181,3 +181,12 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
      - Bank handover model; ``+test=credits`` (a second initial credit word loads the writer's
        free space) and ``+test=resets`` (a second reset while the initial credit word of the
        first is on its way, at the 12-cycle answer bound).
+   * - P1
+     - The top grid (an M8 and M9 pair every 27.5 um, bumps every 55 um with VDD and VSS
+       alternating) carries the tiles' 0.9 W through 6% of M9 for each net, at 0.4 ohm a
+       square, and drops 8 to 10% over most of the die against 1.4%.
+     - high
+     - A mesh of 1.6 um straps every 4.8 um on M8 and M9, bumps on a 50 um grid centred on the
+       die, and each bump feeding every strap of its net under a 16 um pad. Not yet run.
+     - Sign-off IR drop of the top (the run records of the top's sign-off and of the top
+       checks after it). Not closed.
