@@ -47,7 +47,7 @@ run_bench quenda_tb tb/quenda_tb.f <<'RUNS'
 +test=credits
 +test=config
 +test=bist
-+test=bist_fault +sram_fault=u_tile_7.u_capture_bank_1.u_ram_tag +sram_fault_zero=u_tile_0 +sram_fault_zero_bit=23
++test=bist_fault +sram_fault=u_tile_7.u_capture_bank_1.u_ram_tag +sram_fault_zero=u_tile_0 +sram_fault_zero_bit=23 +sram_fault_word=u_tile_5 +sram_fault_word_address=37
 +test=resets
 +test=flush
 +test=overflow
