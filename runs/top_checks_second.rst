@@ -15,6 +15,13 @@ under /var/cache (40 GB) and the working build (80 GB) had left 6.9 MB free. .ci
 removes its build folder when it ends, and tests/check.sh stops at once when fewer than 40 GB
 are free (seen to fail with ``CHECK_DISK_GB=100000``).
 
+A clean-clone run of the test command at commit c7c1447, with an empty HOME, took 65 minutes:
+20 passed, 1 open (flat timing, listed) and 1 failed. The failure was the unit script's top
+BIST fault run, whose plusargs lacked the word fault that the bench has needed since the
+models matched fault paths level by level. Commit fe36c9f gives it the sign-off bench run's
+plusargs, and that run alone then passes (BENCH PASS). The tile's whole sign-off run in it
+gave SIGNOFF PASS, 27 checks.
+
 Early checks
 ============
 
