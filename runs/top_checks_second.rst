@@ -113,8 +113,8 @@ die). The drop is 8 to 10% over most of the die, not only at the south edge, so 
 mesh is the limit: each net covers 6% of M9 (1.6 um every 27.5 um, 0.4 ohm a square) and is
 fed at one point per bump. A mesh of 1.6 um straps every 4.8 um on M8 and M9 (a third of each
 layer per net), bumps on a 50 um grid centred on the die, and three feed points on each strap
-under a 16 um pad was written and run up to placement, then set aside, since it could not be
-routed and signed off in this session.
+under a 16 um pad was written and run up to placement, then set aside, since there was no time for it to be
+routed and signed off.
 
 Not run
 =======
