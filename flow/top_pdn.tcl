@@ -8,16 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2 in the spine and bands, M7 straps over the whole die, and an M8 and M9
-# mesh that carries power alone. the rails reach M7 by stacked vias. the mesh pairs are
-# centred every 27.5 um, so that one pair runs under each row and column of 55 um bumps.
+# mesh that carries power alone. the rails reach M7 by stacked vias. the mesh is dense, since
+# M9 has 0.4 ohm a square and the tiles draw some 0.9 W through it: a pair every 27.5 um
+# dropped 10% at sign-off. each net covers 30% of M8 and of M9. straps of 1.6 um need 1.0 um
+# of spacing on a parallel run, and 0.8 left 447 router markers
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 27.5 -offset 25.1
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 27.5 -offset 25.1
+add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.0 -pitch 4.8 -offset 1.1
+add_pdn_stripe -grid top -layer M9 -width 1.4 -spacing 1.0 -pitch 4.8 -offset 1.1
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# the stack's V6 cuts at the default pitch stood 66 nm apart, against 45 nm of spacing
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -34,39 +37,52 @@ set die [$block getDieArea]
 set width [expr {[$die dx] / double([$block getDefUnits])}]
 set height [expr {[$die dy] / double([$block getDefUnits])}]
 
-# bumps at a 55 um pitch, VDD and VSS alternating along every row and column. each bump
-# feeds the nearest M9 strap of its net, which is the feed point that sign-off is given
-proc strap_centres {net layer} {
+# bumps at a 50 um pitch, centred on the die, VDD and VSS alternating along every row and
+# column. a bump's pad is 16 um wide and joins every M9 strap of its net beneath it, so each
+# strap under the pad is fed at three points along it, which are the sources that sign-off is given
+proc strap_spans {net layer} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set centres {}
+    set spans {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
-            lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+            lappend spans [list [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] \
+                [expr {[$shape yMin] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
         }
     }
-    lsort -real -unique $centres
+    return $spans
 }
 
-proc nearest {value candidates} {
-    set best [lindex $candidates 0]
-    foreach candidate $candidates {
-        if {abs($candidate - $value) < abs($best - $value)} {
-            set best $candidate
-        }
-    }
-    return $best
-}
-
-set straps [dict create VDD [strap_centres VDD M9] VSS [strap_centres VSS M9]]
+set pitch 50.0
+set pad 16.0
+set columns [expr {int($width / $pitch)}]
+set rows [expr {int($height / $pitch)}]
+set x0 [expr {($width - ($columns - 1) * $pitch) / 2.0}]
+set y0 [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 set points [dict create VDD {} VSS {}]
-set pitch 55.0
-for {set row 0} {($row + 0.5) * $pitch < $height} {incr row} {
-    for {set column 0} {($column + 0.5) * $pitch < $width} {incr column} {
-        set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-        set x [nearest [expr {($column + 0.5) * $pitch}] [dict get $straps $net]]
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {($row + 0.5) * $pitch}]]
+foreach net {VDD VSS} {
+    set spans [strap_spans $net M9]
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            if {[expr {($row + $column) % 2}] != ($net eq "VSS")} continue
+            set x [expr {$x0 + $column * $pitch}]
+            set y [expr {$y0 + $row * $pitch}]
+            set found 0
+            foreach span $spans {
+                lassign $span centre bottom top
+                if {abs($centre - $x) > $pad / 2.0} continue
+                foreach dy {-6.0 0.0 6.0} {
+                    set point_y [expr {$y + $dy}]
+                    if {$point_y < $bottom || $point_y > $top} continue
+                    dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $point_y]
+                    incr found
+                }
+            }
+            if {!$found} {
+                error "pdn: the $net bump at ($x, $y) lies over no M9 strap of its net"
+            }
+        }
     }
 }
 set sources [open $build/power_sources.toml w]
@@ -74,5 +90,6 @@ foreach net {VDD VSS} {
     puts $sources "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }
 close $sources
+puts "pdn: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points under [expr {$rows * $columns}] bumps"
 
 save_stage pdn
