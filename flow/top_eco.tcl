@@ -18,6 +18,76 @@ foreach role [dict keys $corner_tags] {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# threshold swaps, which keep every footprint and pin, so no wire changes: the flavours share
+# one layout apart from the implant layers
+proc swap_to_slvt {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+        return 0
+    }
+    replace_cell [$inst getName] ${stem}SL
+    return 1
+}
+
+# buffers between a credit port and its register, and the register. the credit window between
+# setup at SS and hold at FF is a few ps wide, and these hold cells decide it. SLVT slows down
+# least from FF to SS (a chain of six took 56 ps at FF and 104 at SS, against 66 and 154 as
+# RVT and LVT), and the SLVT scan flop asks some 7 ps less setup at SS and 2 ps more hold at FF
+set swapped 0
+foreach bterm [$block getBTerms] {
+    if {![string match credit_* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master]} {
+                incr swapped [swap_to_slvt $inst]
+            }
+            if {![string match BUF* $master]} continue
+            incr swapped [swap_to_slvt $inst]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "eco: $swapped buffers and registers on the credit inputs made SLVT"
+
+# drivers of nets over the slew limit, which the repair below leaves alone
+set drivers {}
+with_output_to_variable violators {report_check_types -max_slew -violators}
+foreach line [split $violators "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set swapped 0
+foreach name [dict keys $drivers] {
+    incr swapped [swap_to_slvt [$block findInst $name]]
+}
+puts "eco: [dict size $drivers] drivers of nets over the slew limit, $swapped made SLVT"
+
+# sign-off's extraction reads the north clock branch about 4% slower than the router's does.
+# on the credit registers that took some 10 ps of hold at FF and gave about 5 ps of setup at
+# SS. in this session their input delays are moved by as much, so that the repair below
+# balances the two as sign-off will read them. new buffers are SLVT for the reason above
+set credit_ports [get_ports {credit_valid[*] credit_data[*]}]
+set reference [at_mean_arrival clk]
+set_input_delay {*}$reference -min -10.0 $credit_ports
+set_input_delay {*}$reference -max [expr {0.65 * $::period - 5.0}] $credit_ports
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
