@@ -219,8 +219,9 @@ check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 check-power-sources: $(BUILD)/quenda_pcs/pdn.odb
 	python3 scripts/check_power_sources.py signoff/quenda_pcs.toml $(BUILD)/quenda_pcs/power_sources.toml
 
-check-slvt: $(BUILD)/pcs_tile/synth/pcs_tile.v $(BUILD)/quenda_pcs/synth/quenda_pcs.v
-	python3 scripts/check_slvt.py $(BUILD)/quenda_pcs/synth/quenda_pcs.v $(BUILD)/pcs_tile/synth/pcs_tile.v
+# on the netlists of the layout, since repairs and the ECO's threshold swaps add SLVT cells
+check-slvt: $(BUILD)/pcs_tile/final_eco.odb $(BUILD)/quenda_pcs/final_eco.odb
+	python3 scripts/check_slvt.py $(BUILD)/quenda_pcs/final_eco.v $(BUILD)/pcs_tile/final_eco.v
 
 # on the routed tile, its extracted wires and its clock tree
 check-macro-slack: $(BUILD)/pcs_tile/final_eco.odb
