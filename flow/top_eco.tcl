@@ -30,11 +30,12 @@ proc swap_to_slvt {inst} {
     return 1
 }
 
-# buffers between a credit port and its register, and the register. the credit window between
+# cells between a credit port and its register, and the register. the credit window between
 # setup at SS and hold at FF is a few ps wide, and these hold cells decide it. SLVT slows down
 # least from FF to SS (a chain of six took 56 ps at FF and 104 at SS, against 66 and 154 as
 # RVT and LVT), and the SLVT scan flop asks some 7 ps less setup at SS and 2 ps more hold at FF
 set swapped 0
+set seen {}
 foreach bterm [$block getBTerms] {
     if {![string match credit_* [$bterm getName]]} continue
     set nets [list [$bterm getNet]]
@@ -44,12 +45,10 @@ foreach bterm [$block getBTerms] {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master]} {
-                incr swapped [swap_to_slvt $inst]
-            }
-            if {![string match BUF* $master]} continue
+            if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            dict set seen [$inst getName] 1
             incr swapped [swap_to_slvt $inst]
+            if {[[$inst getMaster] isSequential]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
@@ -58,7 +57,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "eco: $swapped buffers and registers on the credit inputs made SLVT"
+puts "eco: $swapped cells on the credit inputs made SLVT, [dict size $seen] reached"
 
 # drivers of nets over the slew limit, which the repair below leaves alone
 set drivers {}
