@@ -186,7 +186,8 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        alternating) carries the tiles' 0.9 W through 6% of M9 for each net, at 0.4 ohm a
        square, and drops 8 to 10% over most of the die against 1.4%.
      - high
-     - A mesh of 1.6 um straps every 4.8 um on M8 and M9, bumps on a 50 um grid centred on the
-       die, and each bump feeding every strap of its net under a 16 um pad. Not yet run.
-     - Sign-off IR drop of the top (the run records of the top's sign-off and of the top
-       checks after it). Not closed.
+     - A mesh of 1.4 um straps every 4.8 um on M8 and M9, bumps on a 50 um grid centred on the
+       die, and each bump feeding every strap of its net under a 16 um pad. The drop fell to
+       3.19% on VDD and 3.27% on VSS, worst at the south edge.
+     - Sign-off IR drop of the top (the run record of the top grid, clock tree and credit
+       ECO). Not closed.

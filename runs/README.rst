@@ -200,3 +200,33 @@ stage did not produce that figure.
      - 0
      - 98,589 V6 (sign-off DRC); 38 in sign-off's router check
      - -
+   * - :doc:`top_grid_tree`
+     - 570a687
+     - quenda_pcs
+     - dense grid, timing-driven tree, ECO with SLVT credit cells, flat timing, sign-off DRC
+     - -8.3 (flat -5.2)
+     - -1,160
+     - -1.1 (flat -2.4)
+     - 0
+     - 0 (router); sign-off DRC passes on 533 sampled windows
+     - 174,003 (tiles included)
+   * - :doc:`top_grid_tree`
+     - c31b0aa
+     - quenda_pcs
+     - tree without timing, ECO, flat timing
+     - -5.0 (flat -4.7)
+     - -517
+     - +2.4 (flat +2.4)
+     - 0
+     - 0
+     - 174,087 (tiles included)
+   * - :doc:`top_grid_tree`
+     - 8898184
+     - quenda_pcs
+     - ECO through the credit_valid gates; sign-off slack, electrical, power, IR, LVS
+     - -13.0 (sign-off; flat -5.0)
+     - -24.2 (sign-off)
+     - +1.3 (sign-off, FF; flat +2.4)
+     - 0
+     - 0
+     - 174,087 (tiles included)
