@@ -83,7 +83,8 @@ Flat timing (scripts/flat_timing.sh, both netlists with their SPEF, every mode):
   c31b0aa  func SS setup  -4.7 ps  TNS -470.3 ps  214 ends   func FF hold  +2.4 ps
 
 Every remaining setup miss is a credit input. The ECO's hold repair stops where setup would
-fail, so the router reads hold at +2.4 ps where sign-off will read some 10 ps less.
+fail, so the router reads hold at +2.4 ps. The ECO session expected sign-off to read some 10 ps
+less, which did not hold on this layout (below).
 
 Sign-off
 ========
@@ -124,11 +125,13 @@ from the first bump row, where the tiles draw some 6 W/mm2. Bumps nearer the sou
 a tile grid with more M5 and M6, are the next steps; neither was run.
 
 The tile's whole sign-off run was repeated on the same commit (SIGNOFF PASS, 27 checks), since
-the top's power check counts each tile with its own run's power. Two earlier IR runs had no tile
-run under build/signoff and counted the tiles at 0 mW (193 mW in all); their drop of 1.73% is
-not a figure of this design.
+the top's power check counts each tile with its own run's power. Two earlier IR runs, on the 570a687
+and c31b0aa layouts, had no tile run under build/signoff and counted the tiles at 0 mW (193 mW
+in all). The first read a drop of 1.73%, which is not a figure of this design, and the second
+was stopped.
 
-DRC ran on the layout of 570a687, whose grid and placement are those of 8898184::
+DRC ran on the layout of 570a687, whose grid and placement are those of 8898184 (its clock
+tree and signal routing differ)::
 
   FAIL  drc          3 of 4 items passed, 5727 s
         fail pending/*: nothing fails under the pending row quenda_pcs:drc: remove the row
