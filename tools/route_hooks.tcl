@@ -12,9 +12,10 @@ set tree_limits [dict get {pcs_tile {-max_skew 25} quenda_pcs {-max_skew 30 -no_
 # extracted wires, routes and extracts incrementally and takes back a round that loses. on the
 # top it took setup from -43.8 to -28.4 ps and hold from -7.3 to +0.2 ps in three rounds, where
 # OpenROAD's repair with every placed cell locked reached -43.9 and -1.0. slew and load repair
-# stay out, since at the top it buffers nets over the tiles by the ten thousand
-proc eco_repair {} {
+# stay out, since at the top it buffers nets over the tiles by the ten thousand. a stage may
+# pass more of the repair's options, such as a setup margin
+proc eco_repair {args} {
     global platform
-    repair_routed_timing -rounds 6 -hold_margin 2 -skip_design \
+    repair_routed_timing -rounds 6 -hold_margin 2 -skip_design {*}$args \
         -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 }
