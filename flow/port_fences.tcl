@@ -38,12 +38,47 @@ proc port_cells {port_name} {
                 foreach next [$buffered getITerms] {
                     if {[[$next getMTerm] getName] eq "D"} {
                         lappend cells [$next getInst]
+                    } else {
+                        lappend cells {*}[gate_to_registers $next]
                     }
                 }
+            } else {
+                lappend cells {*}[gate_to_registers $term]
             }
         }
     }
     return $cells
+}
+
+# a gate between an input port and its registers, such as the AND of a synchronous reset
+# into a credit_valid register: the gate and its registers, when the gate drives register
+# D pins only, so that they stand with the port's other cells and not half way to the reset
+proc gate_to_registers {term} {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock] || [is_register $inst] || [is_repeater $inst]} {
+        return {}
+    }
+    set outputs {}
+    foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend outputs [$other getNet]
+        }
+    }
+    if {[llength $outputs] != 1} {
+        return {}
+    }
+    set registers {}
+    foreach next [[lindex $outputs 0] getITerms] {
+        if {[$next isOutputSignal]} continue
+        if {[[$next getMTerm] getName] ne "D"} {
+            return {}
+        }
+        lappend registers [$next getInst]
+    }
+    if {[llength $registers] == 0 || [llength $registers] > 4} {
+        return {}
+    }
+    return [list $inst {*}$registers]
 }
 
 # the band that holds a port's register: each north port (drain, status and credit of one
