@@ -47,7 +47,7 @@ stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 FLOW_COMMON := flow/common.tcl flow/scan_flops.tcl flow/extract.tcl
 EXTRA_SCRIPTS_pcs_tile :=
-EXTRA_SCRIPTS_quenda_pcs := flow/port_fences.tcl
+EXTRA_SCRIPTS_quenda_pcs := flow/port_fences.tcl flow/slew_split.tcl
 
 # elapsed seconds of a stage go beside its log
 timed = start=$$(date +%s); $(1) > $(2).log 2>&1; status=$$?; \
@@ -134,7 +134,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/scan.odb $(CTS_INPUTS_$(1)) \
 	@echo "clock tree of $(1)"
 	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_cts.tcl,$(BUILD)/$(1)/cts)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cts.odb $(call stamp,flow/$(PREFIX_$(1))_route.tcl $(ROUTE_COMMON))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/cts.odb $(call stamp,flow/$(PREFIX_$(1))_route.tcl $(ROUTE_COMMON) $(EXTRA_SCRIPTS_$(1)))
 	@echo "routing of $(1)"
 	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_route.tcl,$(BUILD)/$(1)/route)
 
@@ -148,7 +148,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_eco.odb $(GDS_LEFS_$(1)) $(if $(GDS
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(GDS_LEFS_$(1)) --gds $(KIT_GDS) \
 		$(if $(GDS_BLOCKS_$(1)),--block $(GDS_BLOCKS_$(1))) --allow-empty 'fake.*' --out $$@,$(BUILD)/$(1)/gds)
 
-$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb $(call stamp,flow/$(PREFIX_$(1))_eco.tcl $(ROUTE_COMMON))
+$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb $(call stamp,flow/$(PREFIX_$(1))_eco.tcl $(ROUTE_COMMON) $(EXTRA_SCRIPTS_$(1)))
 	@echo "ECO of $(1)"
 	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_eco.tcl,$(BUILD)/$(1)/eco)
 

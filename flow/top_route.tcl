@@ -7,6 +7,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+source [file dirname [info script]]/slew_split.tcl
+
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -19,6 +21,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 repair_shift_hold 5
+# nets near the slew limit on global routes get a buffer half way (flow/slew_split.tcl)
+split_slow_nets 0.9 BUFx6f_ASAP7_75t_L
 detailed_placement
 global_route -end_incremental
 
