@@ -76,13 +76,45 @@ foreach name [dict keys $drivers] {
 }
 puts "eco: [dict size $drivers] drivers of nets over the slew limit, $swapped made SLVT"
 
-# sign-off's extraction reads the north clock branch about 4% slower than the router's does.
-# on the credit registers that took some 10 ps of hold at FF and gave about 5 ps of setup at
-# SS. in this session their input delays are moved by as much, so that the repair below
-# balances the two as sign-off will read them. new buffers are SLVT for the reason above
+# nets still over the slew limit on the extracted wires get a buffer half way, which the
+# routing stage's estimate on global routes did not ask for (one net read 181 ps there and
+# 360 ps once routed, round a detour of 162 um for 95 um between its ends). only the new
+# buffers move: every placed cell is locked around legalisation, and the router's incremental
+# passes take the changed nets
+source [file dirname [info script]]/slew_split.tcl
+with_output_to_variable violators {report_check_types -max_slew -violators}
+if {[regexp {VIOLATED} $violators]} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set split [split_slow_nets 1.0 BUFx6f_ASAP7_75t_SL]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+    global_connect
+    # no extraction here, which would drop the router's patches: the repair below extracts
+    # the changed wires itself
+}
+
+# sign-off's extraction and the router's read the credit ends differently: on the layout of
+# commit 8898184 sign-off read hold at FF 1.1 ps below the router (+1.3 against +2.4 ps), and
+# setup at SS some 5 ps above it on the credit data ends (one end missed by 0.3 ps, where the
+# router read -5.0). in this session their input delays are moved by about as much, so that
+# the repair below balances the two as sign-off will read them. new buffers are SLVT for the
+# reason above
 set credit_ports [get_ports {credit_valid[*] credit_data[*]}]
 set reference [at_mean_arrival clk]
-set_input_delay {*}$reference -min -10.0 $credit_ports
+set_input_delay {*}$reference -min -3.0 $credit_ports
 set_input_delay {*}$reference -max [expr {0.65 * $::period - 5.0}] $credit_ports
 set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 report_worst_slack -max -digits 1
@@ -95,8 +127,12 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 } elseif {[llength [info procs eco_repair]]} {
     # the flow's hooks may bring a routed repair of the router's own: repair on the extracted
     # wires, incremental routing and extraction, a round taken back when it loses
+    # a setup margin of 3 ps: this session times the three corners together, and its port
+    # budgets hang on the register nearest the mean arrival over all three, where sign-off
+    # times one corner a session. on the layout with the slew splits, the drain outputs met
+    # setup here (+5.5 ps worst) and missed by 0.9 ps in flat timing, one corner a session
     set_routing_layers -signal M2-M7 -clock M4-M7
-    eco_repair
+    eco_repair -setup_margin 3
     global_connect
     check_placement -verbose
 } else {
