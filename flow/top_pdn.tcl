@@ -37,9 +37,12 @@ set die [$block getDieArea]
 set width [expr {[$die dx] / double([$block getDefUnits])}]
 set height [expr {[$die dy] / double([$block getDefUnits])}]
 
-# bumps at a 50 um pitch, centred on the die, VDD and VSS alternating along every row and
-# column. a bump's pad is 16 um wide and joins every M9 strap of its net beneath it, so each
-# strap under the pad is fed at three points along it, which are the sources that sign-off is given
+# bumps at about a 50 um pitch, VDD and VSS alternating along every row and column, with the
+# outer rows and columns at the die's edges: a bump's pad is 16 um wide and joins every M9
+# strap of its net beneath it, so each strap under the pad is fed at three points along it,
+# which are the sources that sign-off is given. with the array centred at 50 um, the edges lay
+# 30 um (south and north) and 34 um (east and west) from the nearest bumps, and the south band's
+# port registers and repair buffers dropped 3.2% at sign-off against 1.1 to 1.2% over the tiles
 proc strap_spans {net layer} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -56,18 +59,20 @@ proc strap_spans {net layer} {
 
 set pitch 50.0
 set pad 16.0
-set columns [expr {int($width / $pitch)}]
-set rows [expr {int($height / $pitch)}]
-set x0 [expr {($width - ($columns - 1) * $pitch) / 2.0}]
-set y0 [expr {($height - ($rows - 1) * $pitch) / 2.0}]
+set columns [expr {int(round(($width - $pad) / $pitch)) + 1}]
+set rows [expr {int(round(($height - $pad) / $pitch)) + 1}]
+set pitch_x [expr {($width - $pad) / ($columns - 1)}]
+set pitch_y [expr {($height - $pad) / ($rows - 1)}]
+set x0 [expr {$pad / 2.0}]
+set y0 [expr {$pad / 2.0}]
 set points [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
     set spans [strap_spans $net M9]
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
             if {[expr {($row + $column) % 2}] != ($net eq "VSS")} continue
-            set x [expr {$x0 + $column * $pitch}]
-            set y [expr {$y0 + $row * $pitch}]
+            set x [expr {$x0 + $column * $pitch_x}]
+            set y [expr {$y0 + $row * $pitch_y}]
             set found 0
             foreach span $spans {
                 lassign $span centre bottom top
@@ -90,6 +95,7 @@ foreach net {VDD VSS} {
     puts $sources "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }
 close $sources
+puts [format "pdn: bumps in %d rows and %d columns, at %.2f um by %.2f um" $rows $columns $pitch_x $pitch_y]
 puts "pdn: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points under [expr {$rows * $columns}] bumps"
 
 save_stage pdn
