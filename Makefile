@@ -116,7 +116,11 @@ ROUTE_COMMON := flow/corners.tcl flow/extract.tcl scripts/clock_report.tcl tools
 CTS_INPUTS_pcs_tile :=
 CTS_INPUTS_quenda_pcs := $(TILE_FINAL_VIEWS) $(BUILD)/pcs_tile/final_eco.odb
 ROUTE_ENV_pcs_tile :=
-ROUTE_ENV_quenda_pcs := TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib
+ROUTE_ENV_quenda_pcs := TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib \
+	OPEN_EXTRACT_CMD='$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit'
+# the top's ECO stage also extracts with OpenROAD (flow/open_extract.tcl)
+ECO_SCRIPTS_pcs_tile :=
+ECO_SCRIPTS_quenda_pcs := flow/open_extract.tcl
 
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -148,7 +152,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_eco.odb $(GDS_LEFS_$(1)) $(if $(GDS
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(GDS_LEFS_$(1)) --gds $(KIT_GDS) \
 		$(if $(GDS_BLOCKS_$(1)),--block $(GDS_BLOCKS_$(1))) --allow-empty 'fake.*' --out $$@,$(BUILD)/$(1)/gds)
 
-$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb $(call stamp,flow/$(PREFIX_$(1))_eco.tcl $(ROUTE_COMMON) $(EXTRA_SCRIPTS_$(1)))
+$(BUILD)/$(1)/final_eco.odb: $(BUILD)/$(1)/final.odb $(call stamp,flow/$(PREFIX_$(1))_eco.tcl $(ROUTE_COMMON) $(EXTRA_SCRIPTS_$(1)) $(ECO_SCRIPTS_$(1)))
 	@echo "ECO of $(1)"
 	@export $$($(1)_ENV) $(ROUTE_ENV_$(1)); $$(call timed,$$(PNR_CMD) flow/$(PREFIX_$(1))_eco.tcl,$(BUILD)/$(1)/eco)
 

@@ -163,11 +163,53 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     check_placement -verbose
 }
 
-# written either way, so that the stages after it read one name
+# hold judged on OpenROAD's extraction, which is sign-off's, with the committed constraints:
+# on the layout of the commit that brought the slew splits, this tool's extraction read hold at
+# FF +5.2 ps at worst, and sign-off -0.3 ps on credit_data[313] (three hold buffers), so the
+# ends that read below a margin of 1.5 ps there get hold repair, with every placed cell locked
+proc open_extract {def spef} {
+    global flow_dir
+    set ::env(OPEN_DEF) $def
+    set ::env(OPEN_SPEF) $spef
+    exec {*}$::env(OPEN_EXTRACT_CMD) $flow_dir/open_extract.tcl >@ stdout 2>@ stderr
+    foreach role [dict keys $::corner_tags] {
+        read_spef -corner $role $spef
+    }
+}
+set flow_dir [file dirname [info script]]
+write_def $build/eco_open.def
+open_extract $build/eco_open.def $build/eco_open.spef
+read_sdc $::env(FLOW_SDC)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_slack < 1.5} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 1.5
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_hold_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+} else {
+    puts "eco: hold on OpenROAD's extraction is [format %.1f $hold_slack] ps, nothing to change"
+}
+
+# written either way, so that the stages after it read one name. the stage's SPEF is
+# OpenROAD's extraction of the final DEF, as sign-off's
 save_stage final_eco
 write_verilog $build/final_eco.v
-if {[catch {extract_for_timing $build/final_eco.spef} message]} {
-    puts "eco: extraction refused ($message); timing below is estimated from global routes"
-    estimate_parasitics -global_routing
-}
+open_extract $build/final_eco.def $build/final_eco.spef
 stage_summary
