@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had no part in it and worked concrete cases through
-it. The table keeps every fault that was shown, the fix now in the specification, and the test or
-run that covers it. Bench runs are tests of the top testbench, selected with ``+test=NAME``.
+The table keeps every fault found in the plan by working concrete cases through it, the fix now
+in the specification, and the test or run that covers it. Bench runs are tests of the top
+testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +105,9 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        cycle. Tile and top budgets add to one period.
      - Flat timing across both levels with extracted parasitics; the budget table in the
        specification. Flat timing of the routed chip (``make check-flat-timing``) finds no
-       lane path among its misses: setup fails by 17.1 ps on the descrambler's lane logic and
-       the credit inputs, hold by 2.2 ps at FF (the run record of the top's
-       routing).
+       lane path among its misses: at commit 3ff25f9 setup fails by 2.0 ps on one credit
+       input and hold is met (the run record of the top's port gates, slew splits and edge
+       bumps).
    * - R9
      - An 80 um spine holds about 1,960 horizontal tracks against about 2,400 wires crossing its
        centre.
@@ -186,8 +186,9 @@ run that covers it. Bench runs are tests of the top testbench, selected with ``+
        alternating) carries the tiles' 0.9 W through 6% of M9 for each net, at 0.4 ohm a
        square, and drops 8 to 10% over most of the die against 1.4%.
      - high
-     - A mesh of 1.4 um straps every 4.8 um on M8 and M9, bumps on a 50 um grid centred on the
-       die, and each bump feeding every strap of its net under a 16 um pad. The drop fell to
-       3.19% on VDD and 3.27% on VSS, worst at the south edge.
+     - A mesh of 1.4 um straps every 4.8 um on M8 and M9, bumps at about a 50 um pitch with
+       the outer pads on the die's edges, and each bump feeding every strap of its net under a
+       16 um pad. The drop fell to 3.19% on VDD and 3.27% on VSS with the array centred, and to
+       2.64% and 2.36% with the outer rows on the edges, worst in the south band.
      - Sign-off IR drop of the top (the run record of the top grid, clock tree and credit
        ECO). Not closed.

@@ -230,3 +230,23 @@ stage did not produce that figure.
      - 0
      - 0
      - 174,087 (tiles included)
+   * - :doc:`top_fences_slew_bumps`
+     - 6f9919a
+     - quenda_pcs
+     - port gates fenced, slew splits, bumps on the edges; sign-off slack, electrical, power, IR, LVS
+     - +3.5 (sign-off; flat -0.6)
+     - 0 (sign-off)
+     - -0.3 (sign-off, FF; flat +5.2)
+     - 0
+     - 0
+     - 173,453 (tiles included)
+   * - :doc:`top_fences_slew_bumps`
+     - 3ff25f9
+     - quenda_pcs
+     - ECO hold on OpenROAD's extraction; sign-off slack, electrical, power, IR, RTL; LVS in the test command
+     - -2.6 (sign-off; flat -2.0)
+     - -2.6 (sign-off)
+     - +1.1 (sign-off, FF; flat +1.5)
+     - 0
+     - 0
+     - 173,458 (tiles included)
