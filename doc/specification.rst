@@ -638,9 +638,11 @@ small tree of their own, as described under Floorplan.
 Power
 =====
 
-The top grid is an M8 and M9 mesh over the whole die, fed at a bump array of 55 um pitch with VDD
-and VSS interleaved, with M7 straps down to the tiles' M6 pins and the spine's grid. The package
-is not fixed, so the drop is an estimate. The static IR drop limit of 2% per rail is shared as
+The top grid is an M8 and M9 mesh over the whole die, fed at a bump array of about 50 um pitch
+(8 rows and 15 columns at 50.2 by 49.2 um, the outer pads' edges on the die's edges) with VDD
+and VSS interleaved, with M7 straps down to the tiles' M6 pins and the spine's grid. The plan
+took a 55 um pitch; the denser array and its edge rows serve the drop at the die's edges. The
+package is not fixed, so the drop is an estimate. The static IR drop limit of 2% per rail is shared as
 1.4% at the top and 0.6% in the tile, because the two drops add. Macro power is taken as 4 mW per
 ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32`` and 2.5 mW per ``fakeregfile_128x64``,
 which is 29 mW per tile and 232 mW for the die. These figures are estimates on the abstract SRAM

@@ -42,7 +42,7 @@ built the same final DEF, SHA-256 be3f9df9), unless a row names another run.
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers, but sign-off's router check found 38 markers in its first window (4812a34, not run since) | runs/signoff_tile.rst, runs/top_checks_second.rst |
+| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers, but sign-off's router check found 38 markers in its first window (4812a34; not run to its end on a later layout) | runs/signoff_tile.rst, runs/top_checks_second.rst |
 | static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 2.64%, VSS 2.36% in the south band, 1.7% of VDD supply pins over 1.4% (3.19% and 6.1% with the bump array centred, 8898184) | sign-off ir, runs/top_fences_slew_bumps.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | signoff/pending |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
