@@ -165,6 +165,15 @@ need the tile's GDS to be the one that the tile's run judged: a GDS merged again
 time of day, and an IR run started on such a copy counted the tiles at their Liberty power
 only (it was stopped and started again on the judged GDS).
 
-Not run on these layouts: sign-off's router check (one started on run D was stopped after ten
-minutes for memory, since a top LVS beside it was killed), DRC, clocks, constraints,
-exceptions, crossings, gate simulation and mutants.
+Two more runs in parts on run E, started 50 minutes before this record::
+
+  PASS  structure    7 of 7 items passed, 103 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 2269 s
+  PASS  crossings    9 of 9 items passed, 2396 s
+
+Their grid, macros, parasitics and corners checks, and the clocks, sdc, constrained and
+exceptions checks of the other run, had not ended when this record was written, and have no
+verdict here. Not run on these layouts: sign-off's router check (one started on run D was
+stopped after ten minutes for memory, since a top LVS beside it was killed), DRC, gate
+simulation and mutants.

@@ -57,8 +57,8 @@ two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
-tile's whole sign-off run; the top's electrical limits, power, LVS and RTL check on the layout
-of 3ff25f9 (sign-off, runs/top_fences_slew_bumps.rst); the routed BIST simulation; the own
+tile's whole sign-off run; the top's electrical limits, power, LVS, RTL, structure, placement
+and crossing checks on the layout of 3ff25f9 (sign-off, runs/top_fences_slew_bumps.rst); the routed BIST simulation; the own
 checks listed in the table.
 
 Open, each with its figure in signoff/pending:
@@ -84,10 +84,12 @@ Open, each with its figure in signoff/pending:
   router reported none; it had not ended after four hours then, and was not run to its end
   on a later layout;
 * the rest of the top's sign-off on the layout of 3ff25f9: its clocks, constraint and
-  exception checks have no verdict on any routed layout of the top (runs stopped or cut off),
-  and its crossing, placement, grid, gate-simulation and DRC checks were not rerun on this
-  layout (early checks, equivalence and LVS pass in the test command; the earlier layouts'
-  runs are in runs/signoff_top.rst, runs/top_checks_second.rst and runs/top_grid_tree.rst).
+  exception checks have no verdict on any routed layout of the top (runs stopped or not ended
+  at the time of the record), its grid, macros, parasitics and corners checks had not ended,
+  and its gate-simulation and DRC checks were not rerun on this layout. Structure, placement
+  and crossings pass on it, and early checks, equivalence and LVS in the test command (the
+  earlier layouts' runs are in runs/signoff_top.rst, runs/top_checks_second.rst and
+  runs/top_grid_tree.rst).
 
 A weakness seen in these runs: the GDS merge writes the time of day into each GDS, so a tile
 GDS merged again differs from the one that the tile's whole sign-off run judged, and the top's
