@@ -166,7 +166,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 # hold judged on OpenROAD's extraction, which is sign-off's, with the committed constraints:
 # on the layout of the commit that brought the slew splits, this tool's extraction read hold at
 # FF +5.2 ps at worst, and sign-off -0.3 ps on credit_data[313] (three hold buffers), so the
-# ends that read below a margin of 1.5 ps there get hold repair, with every placed cell locked
+# ends that read below a margin of 1.5 ps there get hold repair, with every placed cell locked.
+# the credit ends are left out of it: a hold buffer is too coarse for their window, and the
+# threshold swaps below mend them as sign-off times them
 proc open_extract {def spef} {
     global flow_dir
     set ::env(OPEN_DEF) $def
@@ -182,6 +184,7 @@ open_extract $build/eco_open.def $build/eco_open.spef
 read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set_input_delay {*}[at_mean_arrival clk] -min 100.0 $credit_ports
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_slack < 1.5} {
     remove_fillers
@@ -203,9 +206,18 @@ if {$hold_slack < 1.5} {
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     global_connect
     check_placement -verbose
+    write_def $build/eco_open.def
+    open_extract $build/eco_open.def $build/eco_open.spef
 } else {
-    puts "eco: hold on OpenROAD's extraction is [format %.1f $hold_slack] ps, nothing to change"
+    puts "eco: hold on OpenROAD's extraction is [format %.1f $hold_slack] ps away from the credit ends, nothing to change"
 }
+read_sdc $::env(FLOW_SDC)
+
+# the credit window, timed one corner and mode a session as sign-off times it
+source $flow_dir/credit_trim.tcl
+credit_trim $build/eco_open.def $build/eco_open.spef $build/credit_swaps.tsv
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # written either way, so that the stages after it read one name. the stage's SPEF is
 # OpenROAD's extraction of the final DEF, as sign-off's
