@@ -37,12 +37,13 @@ set die [$block getDieArea]
 set width [expr {[$die dx] / double([$block getDefUnits])}]
 set height [expr {[$die dy] / double([$block getDefUnits])}]
 
-# bumps at about a 50 um pitch, VDD and VSS alternating along every row and column, with the
+# bumps at about a 30 um pitch, VDD and VSS alternating along every row and column, with the
 # outer rows and columns at the die's edges: a bump's pad is 16 um wide and joins every M9
 # strap of its net beneath it, so each strap under the pad is fed at three points along it,
-# which are the sources that sign-off is given. with the array centred at 50 um, the edges lay
-# 30 um (south and north) and 34 um (east and west) from the nearest bumps, and the south band's
-# port registers and repair buffers dropped 3.2% at sign-off against 1.1 to 1.2% over the tiles
+# which are the sources that sign-off is given. the die draws about 4.3 W/mm2, and the mesh's
+# drop grows with the square of the pitch: at 50 um, VDD dropped 2.64% at sign-off, midway
+# between two VDD bumps of the south edge row, where current crosses 50 um of M8 to the south
+# band (commit 3ff25f9)
 proc strap_spans {net layer} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -57,7 +58,7 @@ proc strap_spans {net layer} {
     return $spans
 }
 
-set pitch 50.0
+set pitch 30.0
 set pad 16.0
 set columns [expr {int(round(($width - $pad) / $pitch)) + 1}]
 set rows [expr {int(round(($height - $pad) / $pitch)) + 1}]
