@@ -90,7 +90,11 @@ def main():
     if empty:
         sys.exit(f"merge_gds: {len(empty)} cells have no layout: {', '.join(sorted(empty)[:20])}")
 
-    result.write(options.out)
+    # no time of day in the stream, so that a merge of the same inputs repeats byte for byte
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    result.write(options.out, save)
     print(f"merge_gds: wrote {options.out}, {sum(1 for _ in result.each_cell())} cells")
 
 
