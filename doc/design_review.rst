@@ -104,10 +104,9 @@ testbench, selected with ``+test=NAME``.
      - Lanes registered in the south band, reaching the tile pins by about 35% of the next
        cycle. Tile and top budgets add to one period.
      - Flat timing across both levels with extracted parasitics; the budget table in the
-       specification. Flat timing of the routed chip (``make check-flat-timing``) finds no
-       lane path among its misses: at commit 3ff25f9 setup fails by 2.0 ps on one credit
-       input and hold is met (the run record of the top's port gates, slew splits and edge
-       bumps).
+       specification. Flat timing of the routed chip (``make check-flat-timing``) meets
+       setup (+0.4 ps) and hold (+2.0 ps) in every mode at commit 29a2e6f (the run record of
+       the credit window swaps and the finer bump array).
    * - R9
      - An 80 um spine holds about 1,960 horizontal tracks against about 2,400 wires crossing its
        centre.
@@ -186,9 +185,10 @@ testbench, selected with ``+test=NAME``.
        alternating) carries the tiles' 0.9 W through 6% of M9 for each net, at 0.4 ohm a
        square, and drops 8 to 10% over most of the die against 1.4%.
      - high
-     - A mesh of 1.4 um straps every 4.8 um on M8 and M9, bumps at about a 50 um pitch with
+     - A mesh of 1.4 um straps every 4.8 um on M8 and M9, bumps at about a 30 um pitch with
        the outer pads on the die's edges, and each bump feeding every strap of its net under a
-       16 um pad. The drop fell to 3.19% on VDD and 3.27% on VSS with the array centred, and to
-       2.64% and 2.36% with the outer rows on the edges, worst in the south band.
-     - Sign-off IR drop of the top (the run record of the top grid, clock tree and credit
-       ECO). Not closed.
+       16 um pad. The drop fell to 3.19% on VDD and 3.27% on VSS with a 50 um array centred, to
+       2.64% and 2.36% with its outer rows on the edges, and to 1.77% and 1.55% at 30 um,
+       worst in the south band.
+     - Sign-off IR drop of the top (the run records of the top grid, clock tree and credit
+       ECO, and of the credit window swaps and the finer bump array). Not closed.

@@ -631,6 +631,12 @@ The top's tree is therefore built without looking at the data paths. Built timin
 had 27 levels and 604 ps of mean insertion delay at SS, against 17 levels and about 450 ps.
 A hand-built H-tree was not built.
 
+The credit inputs are the narrowest case. Their 35% of the period, less the derates on about
+425 ps of insertion delay, leaves each credit register a window of a few ps between setup at SS
+and hold at FF, which one hold buffer can overshoot. The ECO stage therefore times the credit
+ends one corner and mode a session, as sign-off does, and moves them into the window by
+changing the threshold flavour of buffers on their paths, which keeps every wire.
+
 The mean insertion delay of the tile is about 175 ps at SS. The memory clock pins hang on a
 small tree of their own, as described under Floorplan.
 
@@ -638,11 +644,12 @@ small tree of their own, as described under Floorplan.
 Power
 =====
 
-The top grid is an M8 and M9 mesh over the whole die, fed at a bump array of about 50 um pitch
-(8 rows and 15 columns at 50.2 by 49.2 um, the outer pads' edges on the die's edges) with VDD
+The top grid is an M8 and M9 mesh over the whole die, fed at a bump array of about 30 um pitch
+(12 rows and 24 columns at 30.6 by 31.3 um, the outer pads' edges on the die's edges) with VDD
 and VSS interleaved, with M7 straps down to the tiles' M6 pins and the spine's grid. The plan
-took a 55 um pitch; the denser array and its edge rows serve the drop at the die's edges. The
-package is not fixed, so the drop is an estimate. The static IR drop limit of 2% per rail is shared as
+took a 55 um pitch. The die draws about 4.3 W/mm2, and the drop of the mesh grows with the
+square of the pitch, so the array is denser than the plan's and its edge rows reach the die's
+edges. The package is not fixed, so the drop is an estimate. The static IR drop limit of 2% per rail is shared as
 1.4% at the top and 0.6% in the tile, because the two drops add. Macro power is taken as 4 mW per
 ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32`` and 2.5 mW per ``fakeregfile_128x64``,
 which is 29 mW per tile and 232 mW for the die. These figures are estimates on the abstract SRAM

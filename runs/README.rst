@@ -250,3 +250,13 @@ stage did not produce that figure.
      - 0
      - 0
      - 173,458 (tiles included)
+   * - :doc:`credit_window`
+     - 29a2e6f
+     - quenda_pcs
+     - credit window by threshold swaps, bumps at 30 um; sign-off slack, electrical, power, IR, clocks and constraints, grid and parasitics, DRC
+     - +3.5 (sign-off; flat +0.4)
+     - 0 (sign-off)
+     - +1.6 (sign-off, FF; flat +2.0)
+     - 0
+     - 0
+     - 173,453 (tiles included)

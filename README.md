@@ -12,17 +12,18 @@ and scan. The chip carries two instances, one for each direction of the link.
 ![The routed top](doc/pictures/quenda_pcs_route.png)
 
 The routed top: eight tiles in two rows, the spine between them, port bands along the north,
-south and east edges, under the M8 and M9 supply mesh (the layout of commit 3ff25f9,
-runs/top_fences_slew_bumps.rst).
+south and east edges, under the M8 and M9 supply mesh (the layout of commit 29a2e6f,
+runs/credit_window.rst).
 
 **Tile signed off, top not signed off.** The tile `pcs_tile` passes the whole sign-off run
 (SIGNOFF PASS, 28 checks, all three modes, rerun at commit be4b8c6). The top `quenda_pcs` is
-routed to GDS with scan and its clock tree, with no marker from the router itself. Its sign-off misses setup by 2.6 ps on one credit input end and meets hold; electrical
-limits, LVS and the RTL check pass.
-Its other open items are listed in signoff/pending and below. The RTL is frozen at commit
-9cd0fbe (doc/specification.rst, RTL freeze). Layout figures of the top come from the layout of
-commit 3ff25f9 (`make all` at PNR_THREADS=8, which repeats exactly: a clean clone's test command
-built the same final DEF, SHA-256 be3f9df9), unless a row names another run.
+routed to GDS with scan and its clock tree, with no marker from the router itself. Its sign-off
+meets setup (+3.5 ps) and hold (+1.6 ps) in every mode, and its electrical limits, power, LVS
+and RTL checks pass; flat timing across both levels is met. The static IR drop (1.77% against
+1.4%) and the other open items are listed in signoff/pending and below. The RTL is frozen at
+commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures of the top come from the
+layout of commit 29a2e6f (`make all` at PNR_THREADS=8, final DEF SHA-256 37faed3b,
+runs/credit_window.rst), unless a row names another run.
 
 ## Targets
 
@@ -31,11 +32,11 @@ built the same final DEF, SHA-256 be3f9df9), unless a row names another run.
 | throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
 | blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
 | setup and hold, tile, every mode and corner, extracted | 0 ps | setup +29.3 ps, hold +7.5 ps | runs/signoff_tile.rst (sign-off slack) |
-| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup -2.6 ps at SS (1 of 74,254 ends, credit_data[267]), hold +1.1 ps at FF; at 6f9919a setup +3.5 ps and hold -0.3 ps (1 end) | sign-off slack, runs/top_fences_slew_bumps.rst |
-| flat timing across both levels, every mode | 0 ps | setup -2.0 ps at SS (1 credit end), hold +1.5 ps at FF; hold inside a tile +8.0 ps at FF | `make check-flat-timing`, runs/top_fences_slew_bumps.rst |
+| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +3.5 ps at SS, hold +1.6 ps at FF (54 of 54 items) | sign-off slack, runs/credit_window.rst |
+| flat timing across both levels, every mode | 0 ps | setup +0.4 ps at SS, hold +2.0 ps at FF; hold inside a tile +8.0 ps at FF | `make check-flat-timing`, runs/credit_window.rst |
 | setup slack at macro pins | at least 30 ps | 72.5 ps on the routed tile, with its SPEF | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
-| SLVT share | at most 28% | 9.2% of the layout's cells, flat (the top's own cells 18.1%; at 6f9919a) | `make check-slvt` |
+| SLVT share | at most 28% | 9.20% of the layout's cells, flat | `make check-slvt` |
 | scan chains | 36, lengths within 10% | 36 of 2,468 or 2,469 flops (spread 0.0%), shift through every chain passes (at 6f9919a) | runs/scan_stitch.rst, `make check-scan` |
 | BIST through packets, names a failing macro | every macro | all 80, 2,593 cycles (RTL) | `+test=bist`, `+test=bist_fault` |
 | routed flat BIST simulation | under 50,000 cycles | 2,903 cycles on the routed netlists, all 80 macros | `make check-bist-netlist` |
@@ -43,7 +44,7 @@ built the same final DEF, SHA-256 be3f9df9), unless a row names another run.
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
 | routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers, but sign-off's router check found 38 markers in its first window (4812a34; not run to its end on a later layout) | runs/signoff_tile.rst, runs/top_checks_second.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 2.64%, VSS 2.36% in the south band, 1.7% of VDD supply pins over 1.4% (3.19% and 6.1% with the bump array centred, 8898184) | sign-off ir, runs/top_fences_slew_bumps.rst |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 1.77%, VSS 1.55% in the south band, 182 of 2.8 million VDD points over 1.4% (2.64% and 2.36% with bumps at 50 um, 3ff25f9) | sign-off ir, runs/credit_window.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | signoff/pending |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 | tile size | about 36,000 cells (plan) | 20,860 at synthesis | runs/synth_first.rst |
@@ -57,22 +58,18 @@ two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
-tile's whole sign-off run; the top's electrical limits, power, LVS, RTL, structure, placement
-and crossing checks on the layout of 3ff25f9 (sign-off, runs/top_fences_slew_bumps.rst); the routed BIST simulation; the own
-checks listed in the table.
+tile's whole sign-off run; the top's setup and hold in every mode, electrical limits, power
+and grid checks on the layout of 29a2e6f (sign-off, runs/credit_window.rst); its RTL,
+structure, placement and crossing checks on the layout of 3ff25f9, which differs from 29a2e6f
+in five cells' threshold flavour and in the bump list (runs/top_fences_slew_bumps.rst); flat
+timing across both levels; the routed BIST simulation; the own checks listed in the table.
 
 Open, each with its figure in signoff/pending:
 
-* the top's credit inputs: their 65% budget and the 5% derates on some 425 ps of clock
-  insertion delay leave a window of a few ps between setup at SS and hold at FF. Sign-off
-  reads setup -2.6 ps on one end at commit 3ff25f9, whose ECO repaired hold on OpenROAD's
-  extraction with 1.5 ps of margin; the layout before that repair (6f9919a) met setup by
-  3.5 ps and missed hold by 0.3 ps on another end. Flat timing reads setup -2.0 ps on one
-  end, and the test command counts it as open while signoff/pending lists it
-  (runs/top_fences_slew_bumps.rst);
-* the top's static IR drop: 2.64% on VDD and 2.36% on VSS against 1.4%, worst in the south
-  band's lowest rows and in the spine's southern edge from x = 240 to 470 um, with 1.7% of the
-  VDD supply pins over 1.4%; the tiles draw 922 of 1,106 mW;
+* the top's static IR drop: 1.77% on VDD and 1.55% on VSS against 1.4% at 29a2e6f, worst in
+  the south band, with 182 of 2.8 million VDD points over 1.4%. Three changes of the grid and
+  bumps took it from 10.3% to 1.77%; about 9 mV of the band's drop lies in its path from M8 to
+  the cells, which the bump pitch does not reach (runs/credit_window.rst);
 * the top's clock tree: built timing-driven, its insertion delay moved by 130 ps with small
   changes of placement, so it is built without timing (runs/top_grid_tree.rst);
 * routing congestion at the spine's south edge, where the block bus meets about 1,900 tile
@@ -83,19 +80,15 @@ Open, each with its figure in signoff/pending:
 * sign-off's router check of the top: 38 markers in its first window at 4812a34, where the
   router reported none; it had not ended after four hours then, and was not run to its end
   on a later layout;
-* the rest of the top's sign-off on the layout of 3ff25f9: its clocks, constraint and
-  exception checks have no verdict on any routed layout of the top (runs stopped or not ended
-  at the time of the record), its grid, macros, parasitics and corners checks had not ended,
-  and its gate-simulation and DRC checks were not rerun on this layout. Structure, placement
-  and crossings pass on it, and early checks, equivalence and LVS in the test command (the
-  earlier layouts' runs are in runs/signoff_top.rst, runs/top_checks_second.rst and
-  runs/top_grid_tree.rst).
+* the rest of the top's sign-off on the layout of 29a2e6f: its clocks, constraint and
+  exception checks and its DRC check were started there and are recorded in
+  runs/credit_window.rst; its gate-simulation check was not rerun on this layout. Early checks,
+  equivalence and LVS run in the test command.
 
-A weakness seen in these runs: the GDS merge writes the time of day into each GDS, so a tile
-GDS merged again differs from the one that the tile's whole sign-off run judged, and the top's
-power and IR checks then count the tiles at their Liberty power, with only a note. After
-any new merge of the tile, run the tile's whole sign-off again before the top's power and IR
-checks.
+The GDS merge writes no time of day since commit 5ab732b, so a merge of the same
+inputs repeats byte for byte. Before, a tile GDS merged again differed from the one that the
+tile's whole sign-off run had judged, and the top's power and IR checks then counted the tiles
+at their Liberty power, with only a note.
 
 ## Use
 
