@@ -125,3 +125,22 @@ M7 straps every 10.8 um, one V5 cut in each stacked via, and M1 and M2 rails of 
 experiment that rebuilt the grid with M7 straps every 5.4 um on the routed database gave a
 grid that sign-off's connectivity check refused (short M8 pieces at the east edge left
 unconnected), so it has no figure, and the grid was not changed.
+
+Other checks of the top
+=======================
+
+Runs with ``--only`` on the same layout, while the slack run went on::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  grid         7 of 7 items passed, 1061 s
+  PASS  macros       7 of 7 items passed, 3955 s
+  PASS  parasitics   3 of 3 items passed, 4344 s
+  PASS  corners      14 of 14 items passed, 4344 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  drc          3 of 3 items passed, 4252 s
+          note: the deck ran on 533 of the die's 2664 windows; --seed draws others
+          note: 883650 markers lie in 14 rules that stock blocks break too, and are not judged
+
+DRC was judged on the GDS that the make rule merged before the merge stopped writing the time
+of day; the layout in it is the same (KLayout's comparison of the tile's two streams found
+them equal). The deck ran on a sample of a fifth of the windows, as sign-off draws them.

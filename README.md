@@ -58,8 +58,10 @@ two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
-tile's whole sign-off run; the top's setup and hold in every mode, electrical limits, power
-and grid checks on the layout of 29a2e6f (sign-off, runs/credit_window.rst); its RTL,
+tile's whole sign-off run; the top's setup and hold in every mode, electrical limits, power,
+grid, macros, parasitics, corners and DRC checks on the layout of 29a2e6f (sign-off,
+runs/credit_window.rst; antenna has no rules in the kit, and DRC ran on a fifth of the
+windows, as sign-off samples them); its RTL,
 structure, placement and crossing checks on the layout of 3ff25f9, which differs from 29a2e6f
 in five cells' threshold flavour and in the bump list (runs/top_fences_slew_bumps.rst); flat
 timing across both levels; the routed BIST simulation; the own checks listed in the table.
@@ -81,9 +83,9 @@ Open, each with its figure in signoff/pending:
   router reported none; it had not ended after four hours then, and was not run to its end
   on a later layout;
 * the rest of the top's sign-off on the layout of 29a2e6f: its clocks, constraint and
-  exception checks and its DRC check were started there and are recorded in
-  runs/credit_window.rst; its gate-simulation check was not rerun on this layout. Early checks,
-  equivalence and LVS run in the test command.
+  exception checks were started there and are recorded in runs/credit_window.rst; its
+  gate-simulation check was not rerun on this layout. Early checks, equivalence and LVS run in
+  the test command.
 
 The GDS merge writes no time of day since commit 5ab732b, so a merge of the same
 inputs repeats byte for byte. Before, a tile GDS merged again differed from the one that the
