@@ -16,10 +16,13 @@ set credit_dir [file dirname [file normalize [info script]]]
 set credit_sessions {SS func SS bist FF func FF bist FF shift}
 set credit_margin 1.5
 
-# the five sessions side by side; one that fails stops the stage
+# the five sessions, CREDIT_JOBS of them at a time (two by default: each holds some 6 GB, and
+# five beside this session and the tile's sign-off run overran the 47 GB machine); one that
+# fails stops the stage
 proc credit_time {def spef swaps tag} {
     global build credit_sessions credit_dir
-    set script "fail=0\n"
+    set jobs [expr {[info exists ::env(CREDIT_JOBS)] ? $::env(CREDIT_JOBS) : 2}]
+    set script "fail=0\nrunning=0\n"
     set tables {}
     foreach {corner mode} $credit_sessions {
         set out $build/credit_${tag}_${corner}_$mode.tsv
@@ -29,10 +32,11 @@ proc credit_time {def spef swaps tag} {
             CW_MODE=$mode CW_SWAPS=$swaps CW_OUT=$out CW_SDC=$::env(FLOW_SDC) CW_TILE_LEF=$::env(TILE_LEF) \
             CW_TILE_LIB_DIR=[file dirname $::env(TILE_LIB)]]
         append script "( env $env $::env(CREDIT_WINDOW_CMD) $credit_dir/credit_window.tcl > $log 2>&1 ) &\n"
-        append script "pids=\"\$pids \$!\"\n"
+        append script "running=\$((running + 1))\n"
+        append script "if \[ \$running -ge $jobs \]; then wait -n || fail=1; running=\$((running - 1)); fi\n"
         lappend tables $corner $mode $out
     }
-    append script "for pid in \$pids; do wait \$pid || fail=1; done\nexit \$fail\n"
+    append script "while \[ \$running -gt 0 \]; do wait -n || fail=1; running=\$((running - 1)); done\nexit \$fail\n"
     if {[catch {exec bash -c $script} message]} {
         foreach {corner mode out} $tables {
             if {![file exists $out]} {
