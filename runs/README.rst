@@ -253,7 +253,7 @@ stage did not produce that figure.
    * - :doc:`credit_window`
      - 29a2e6f
      - quenda_pcs
-     - credit window by threshold swaps, bumps at 30 um; sign-off slack, electrical, power, IR, clocks and constraints, grid and parasitics, DRC
+     - credit window by threshold swaps, bumps at 30 um; sign-off slack, electrical, power, IR, clocks, constraints, grid, macros, parasitics, corners, DRC
      - +3.5 (sign-off; flat +0.4)
      - 0 (sign-off)
      - +1.6 (sign-off, FF; flat +2.0)

@@ -144,3 +144,16 @@ Runs with ``--only`` on the same layout, while the slack run went on::
 DRC was judged on the GDS that the make rule merged before the merge stopped writing the time
 of day; the layout in it is the same (KLayout's comparison of the tile's two streams found
 them equal). The deck ran on a sample of a fifth of the windows, as sign-off draws them.
+
+Clocks and constraints
+======================
+
+The clock, constraint and exception checks of a routed top ended for the first time, in one run
+of 3.6 hours, most of it in the constraint audit (about 47 minutes a mode)::
+
+  PASS  exceptions   3 of 3 items passed, 13064 s
+  PASS  clocks       15 of 15 items passed, 13066 s
+  PASS  constrained  26 of 26 items passed, 13066 s
+          note: timed by set_max_delay alone, with no port budget: rst_n
+  PASS  sdc          29 of 29 items passed, 13071 s
+  figures: timed_endpoints=2.6217e+05 exceptions=12 excepted_endpoints=61814 max_delays_ns=15.678

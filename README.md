@@ -59,7 +59,8 @@ testbench and the tile testbench; the whole flow of both levels to GDS (synthesi
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
 tile's whole sign-off run; the top's setup and hold in every mode, electrical limits, power,
-grid, macros, parasitics, corners and DRC checks on the layout of 29a2e6f (sign-off,
+grid, macros, parasitics, corners, DRC, clocks, constraint and exception checks on the layout
+of 29a2e6f (sign-off,
 runs/credit_window.rst; antenna has no rules in the kit, and DRC ran on a fifth of the
 windows, as sign-off samples them); its RTL,
 structure, placement and crossing checks on the layout of 3ff25f9, which differs from 29a2e6f
@@ -82,10 +83,10 @@ Open, each with its figure in signoff/pending:
 * sign-off's router check of the top: 38 markers in its first window at 4812a34, where the
   router reported none; it had not ended after four hours then, and was not run to its end
   on a later layout;
-* the rest of the top's sign-off on the layout of 29a2e6f: its clocks, constraint and
-  exception checks were started there and are recorded in runs/credit_window.rst; its
-  gate-simulation check was not rerun on this layout. Early checks, equivalence and LVS run in
-  the test command.
+* the top's gate-simulation check was not rerun on the layout of 29a2e6f (it passed on the
+  final netlist of 4812a34, runs/signoff_top.rst), and no whole sign-off run of the top was
+  made: its checks were run in parts, and the early checks, equivalence and LVS run in the
+  test command.
 
 The GDS merge writes no time of day since commit 5ab732b, so a merge of the same
 inputs repeats byte for byte. Before, a tile GDS merged again differed from the one that the
