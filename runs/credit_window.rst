@@ -157,3 +157,27 @@ of 3.6 hours, most of it in the constraint audit (about 47 minutes a mode)::
           note: timed by set_max_delay alone, with no port budget: rst_n
   PASS  sdc          29 of 29 items passed, 13071 s
   figures: timed_endpoints=2.6217e+05 exceptions=12 excepted_endpoints=61814 max_delays_ns=15.678
+
+Test command
+============
+
+The first run of the test command in a clean clone (commit 00d9d8f) stopped in the top's ECO:
+the five credit sessions of about 6 GB each, beside the ECO session (10 GB), the tile's
+sign-off run that the test command starts in the background, and a sign-off run of the top's
+clocks, overran the 47 GB machine, and the kernel killed the ECO session (exit 137). The
+sessions now run two at a time (``CREDIT_JOBS``), which took the ECO stage from about 20 to
+about 45 minutes. The second run, at 9d065ea with an empty HOME::
+
+  pass flow (2810 s)
+  pass routed_quenda_pcs (716 s)
+  pass check_flat_timing (139 s)
+  SIGNOFF PASS pcs_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+  22 passed, 0 open (listed in signoff/pending), 0 failed
+  real	91m49.699s
+
+Its ECO wrote the same final DEF of the top as the runs above (SHA-256 37faed3b), and the tile's
+whole sign-off passed on the GDS that the merge now writes without a time of day.
+
+Not run on this layout: the top's gate simulation, mutants (the proofs of the survivors need
+about 40 GB each) and sign-off's router check (over four hours on an earlier layout), and no
+whole sign-off run of the top.

@@ -16,7 +16,8 @@ south and east edges, under the M8 and M9 supply mesh (the layout of commit 29a2
 runs/credit_window.rst).
 
 **Tile signed off, top not signed off.** The tile `pcs_tile` passes the whole sign-off run
-(SIGNOFF PASS, 28 checks, all three modes, rerun at commit be4b8c6). The top `quenda_pcs` is
+(SIGNOFF PASS, all three modes, at commit be4b8c6 and again in a clean clone's test command at
+9d065ea, 27 checks with the rest not applicable). The top `quenda_pcs` is
 routed to GDS with scan and its clock tree, with no marker from the router itself. Its sign-off
 meets setup (+3.5 ps) and hold (+1.6 ps) in every mode, and its electrical limits, power, LVS
 and RTL checks pass; flat timing across both levels is met. The static IR drop (1.77% against
@@ -100,7 +101,8 @@ the model's tests, the flow at full size (both levels to GDS, with the ECO stage
 routed views), sign-off's early checks of both placed levels, the equivalence check, the tile's
 whole sign-off run, the top's LVS and function checks (lock, design, bench, coverage), flat
 timing, the project's own checks and the unit benches, and closes with a line
-`N passed, M open, K failed`. A sign-off run that ends OPEN (every failure on the pending list)
+`N passed, M open, K failed`. At commit 9d065ea a clean clone with an empty HOME gave
+22 passed, 0 open, 0 failed in 92 minutes, with the same final DEF of the top (37faed3b). A sign-off run that ends OPEN (every failure on the pending list)
 counts as passed, and an own check that fails while signoff/pending lists it counts as open.
 The top's other sign-off checks take 15 minutes to over four hours each here, and the mutant
 check's proofs 30 to 40 GB each, so they are run outside the test command and recorded in
