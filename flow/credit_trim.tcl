@@ -15,6 +15,12 @@ set credit_dir [file dirname [file normalize [info script]]]
 # the checks of sign-off that bound the window: setup at SS, hold at FF, in every mode
 set credit_sessions {SS func SS bist FF func FF bist FF shift}
 set credit_margin 1.5
+# an end that no swaps bring 1.5 ps inside both checks is brought inside the next of these.
+# the sessions read sign-off's figures to 0.001 ps on the layouts of commits 3ff25f9 and
+# 29a2e6f, and swaps change no wire, so the margin is there for rounding alone. with M7
+# straps every 5.4 um, 13 ends on the credit port above column 2 had windows of 8 to 10 ps
+# that the swaps could not split with 1.5 ps on each side
+set credit_floors {1.0 0.5}
 
 # the five sessions, CREDIT_JOBS of them at a time (two by default: each holds some 6 GB, and
 # five beside this session and the tile's sign-off run overran the 47 GB machine); one that
@@ -54,6 +60,7 @@ proc credit_read {tables} {
     set base {}
     set swapped {}
     set others {}
+    set barred {}
     foreach {corner mode out} $tables {
         set check [dict get {SS setup FF hold} $corner]
         set handle [open $out]
@@ -72,10 +79,18 @@ proc credit_read {tables} {
                     incr seen
                 }
                 swap {
-                    lassign $fields - end cell from to slack
+                    if {[llength $fields] ni {6 7}} {
+                        error "credit: unread line in $out: $line"
+                    }
+                    lassign $fields - end cell from to slack rest
                     set key [list $check $end $cell $to]
                     if {![dict exists $swapped $key] || $slack < [dict get $swapped $key]} {
                         dict set swapped $key $slack
+                    }
+                    # a register's swap that leaves its other pins under the margin in any
+                    # session is not offered
+                    if {$rest ne "" && $rest < $::credit_margin} {
+                        dict set barred [list $end $cell $to] 1
                     }
                 }
                 other {
@@ -94,7 +109,7 @@ proc credit_read {tables} {
             error "credit: no credit end in $out"
         }
     }
-    return [list $base $swapped $others]
+    return [list $base $swapped $others $barred]
 }
 
 # every subset of up to three candidates, fewest swaps first; the first subset that brings
@@ -152,7 +167,7 @@ proc credit_trim {def spef swaps {rounds 3}} {
     set handle [open $swaps w]
     close $handle
     for {set round 1} {$round <= $rounds + 1} {incr round} {
-        lassign [credit_read [credit_time $def $spef $swaps round$round]] base swapped others
+        lassign [credit_read [credit_time $def $spef $swaps round$round]] base swapped others barred
         set ::credit_others $others
         dict for {key value} $others {
             puts "credit: round $round, worst other end, $key: [lindex $value 0] at [lindex $value 1] ps"
@@ -185,15 +200,29 @@ proc credit_trim {def spef swaps {rounds 3}} {
             dict for {key slack} $swapped {
                 lassign $key check e cell master
                 if {$check ne "hold" || $e ne $end || ![dict exists $swapped [list setup $end $cell $master]]} continue
+                if {[dict exists $barred [list $end $cell $master]]} continue
                 set dh [expr {$slack - $hold}]
                 set ds [expr {[dict get $swapped [list setup $end $cell $master]] - $setup}]
                 lappend candidates [list $cell $master $dh $ds]
             }
-            set pick [credit_pick $hold $setup $candidates $credit_margin]
+            set pick {}
+            set inside 0
+            foreach margin [concat $credit_margin $::credit_floors] {
+                if {$hold >= $margin && $setup >= $margin} {
+                    set inside 1
+                    break
+                }
+                set pick [credit_pick $hold $setup $candidates $margin]
+                if {[llength $pick]} break
+            }
+            if {$inside} continue
             if {![llength $pick]} {
                 puts [format "credit: %s (hold %.2f, setup %.2f ps): no swaps of up to three cells bring it inside" \
                     $end $hold $setup]
                 continue
+            }
+            if {$margin != $credit_margin} {
+                puts [format "credit: %s (hold %.2f, setup %.2f ps): inside %.1f ps at most" $end $hold $setup $margin]
             }
             foreach swap $pick {
                 lassign $swap cell master

@@ -6,9 +6,10 @@
 # this one +3.5 ps (runs/credit_window.rst)
 #
 # for every credit end (the D pin of a register that a credit port reaches) the session writes
-# its slack (setup at SS, hold at FF) and, for every cell of one input that leads only to that
-# end, its slack with the cell swapped to each other threshold flavour. swaps keep the
-# footprint and every pin, so no wire changes
+# its slack (setup at SS, hold at FF) and, for every cell that leads only to that
+# end and for the end's register, its slack with the cell swapped to each other threshold
+# flavour (for the register also the worst slack at its other pins). swaps keep the footprint
+# and every pin, so no wire changes
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CW_CORNER)
 set mode $::env(CW_MODE)
@@ -107,8 +108,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# each end's own chain: walk back from the D pin through cells with one input and one load.
-# the register is left as it is, since its other paths are not timed here
+# each end's own chain: walk back from the D pin through cells with one load, and on through
+# those with one input. the register's own flavour is tried below, with its other pins
 proc chain {end_inst} {
     global block
     set cells {}
@@ -135,11 +136,27 @@ proc chain {end_inst} {
                 lappend inputs $other
             }
         }
-        if {[llength $inputs] != 1} break
         lappend cells [$inst getName]
+        # a cell of several inputs (a register's enable or reset gate) leads only to this end
+        # too, so all its paths are this end's; the walk stops there
+        if {[llength $inputs] != 1} break
         set iterm [lindex $inputs 0]
     }
     return $cells
+}
+
+# the slack at the register's pins other than D and its clock (through its output, and at its
+# scan inputs), the worst of them, or 1e9 where none is timed in this mode
+proc register_rest {name} {
+    global check
+    set worst 1e9
+    foreach pin [get_pins $name/*] {
+        if {[get_property $pin lib_pin_name] in {D CLK}} continue
+        set value [get_property $pin [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+        if {$value eq "" || $value eq "INF" || abs($value) > 1e6} continue
+        set worst [expr {min($worst, $value)}]
+    }
+    return [format %.4f $worst]
 }
 
 proc end_slack {pin} {
@@ -170,6 +187,19 @@ foreach end [lsort [dict keys $ends]] {
             replace_cell $name $master
             incr tried
         }
+    }
+    # the register's own flavour moves its setup and hold times against each other: on the
+    # layout of commit 29a2e6f with M7 straps every 5.4 um, an SDFHx3 from SLVT to LVT gave an
+    # end 1.4 ps of hold at FF for 1.0 ps of setup at SS, where a path cell's swap costs four
+    # times as much setup as it gives hold. its other pins' worst slack goes along, so that a
+    # swap that spoils the register's other paths is not taken
+    set register [dict get $ends $end]
+    set master [[[$block findInst $register] getMaster] getName]
+    foreach other [flavours $master] {
+        replace_cell $register $other
+        puts $handle "swap\t$end\t$register\t$master\t$other\t[end_slack $end]\t[register_rest $register]"
+        replace_cell $register $master
+        incr tried
     }
 }
 puts $handle "worst\t[format %.4f [sta::time_sta_ui [sta::worst_slack_cmd $check]]]"

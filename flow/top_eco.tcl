@@ -211,6 +211,43 @@ if {$hold_slack < 1.5} {
 } else {
     puts "eco: hold on OpenROAD's extraction is [format %.1f $hold_slack] ps away from the credit ends, nothing to change"
 }
+
+# nets over the slew limit on OpenROAD's extraction get a buffer half way too. the split
+# above reads the router's extraction, which read a net of the scan enable tree, from the
+# spine to the north band, under the limit where sign-off read 0.349 ns at SS against 0.32
+# (the layout with M7 straps every 5.4 um, before this step); an SLVT driver took it only to
+# 0.340 ns
+with_output_to_variable violators {report_check_types -max_slew -violators}
+if {[regexp {VIOLATED} $violators]} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set split [split_slow_nets 1.0 BUFx6f_ASAP7_75t_SL]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_open_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+    write_def $build/eco_open.def
+    open_extract $build/eco_open.def $build/eco_open.spef
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    if {[regexp {VIOLATED} $violators]} {
+        puts $violators
+        puts "eco: nets still over the slew limit on OpenROAD's extraction after the split"
+    }
+} else {
+    puts "eco: no net over the slew limit on OpenROAD's extraction"
+}
 read_sdc $::env(FLOW_SDC)
 
 # the credit window, timed one corner and mode a session as sign-off times it

@@ -104,9 +104,11 @@ for {set port 0} {$port < 8} {incr port} {
 set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_out[*] scan_en test_mode bist_start bist_done bist_fail}] \
     -region right:*
 set excludes {}
-for {set strap 2.0} {$strap < $width} {set strap [expr {$strap + 10.8}]} {
+# no pin under the M7 straps of the power grid (a VDD and a VSS strap every 5.4 um, 1.12 um
+# together, flow/top_pdn.tcl), with 0.6 um to spare on each side
+for {set strap 2.0} {$strap < $width} {set strap [expr {$strap + 5.4}]} {
     foreach edge {top bottom} {
-        lappend excludes -exclude $edge:[format %.3f [expr {max(0.0, $strap - 0.6)}]]-[format %.3f [expr {$strap + 2.3}]]
+        lappend excludes -exclude $edge:[format %.3f [expr {max(0.0, $strap - 0.6)}]]-[format %.3f [expr {$strap + 1.72}]]
     }
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 {*}$excludes

@@ -11,11 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # mesh that carries power alone. the rails reach M7 by stacked vias. the mesh is dense, since
 # M9 has 0.4 ohm a square and the tiles draw some 0.9 W through it: a pair every 27.5 um
 # dropped 10% at sign-off. each net covers 30% of M8 and of M9. straps of 1.6 um need 1.0 um
-# of spacing on a parallel run, and 0.8 left 447 router markers
+# of spacing on a parallel run, and 0.8 left 447 router markers. the M7 straps are 0.288 um
+# every 5.4 um rather than 0.544 um every 10.8 um: the same metal, twice the stacked vias from
+# the rails. with one stack of each net every 10.8 um along a rail, the south band (6 to 7
+# W/mm2) dropped about 9 mV from M8 to its cells, in the stacks (one V5 cut each) and in the
+# 18 nm rails between them (sign-off IR at commit 29a2e6f)
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.0 -pitch 4.8 -offset 1.1
 add_pdn_stripe -grid top -layer M9 -width 1.4 -spacing 1.0 -pitch 4.8 -offset 1.1
 add_pdn_connect -grid top -layers {M1 M2}
