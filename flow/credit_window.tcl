@@ -72,6 +72,26 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(CW_SPEF)] 1]
 read_spef $::env(CW_SPEF)
 sta::set_path_divider /
 
+# with CW_SLEW_OUT, the session writes the pins over their slew limit (pin, slew and limit in
+# ps, as sign-off reads them) and ends there
+if {[info exists ::env(CW_SLEW_OUT)]} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set handle [open $::env(CW_SLEW_OUT) w]
+    puts $handle "# slew: corner $corner, mode $mode, $applied swaps applied"
+    set count 0
+    foreach line [split $violators "\n"] {
+        if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+            puts $handle "$pin\t$slew\t$limit"
+            incr count
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "credit_window: unread slew line: $line"
+        }
+    }
+    close $handle
+    puts "credit_window: $count pins over their slew limit, wrote $::env(CW_SLEW_OUT)"
+    exit
+}
+
 # the credit ends and the cells that lead only to one of them
 proc flavours {master} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {

@@ -16,6 +16,25 @@ proc off_macros {x y} {
 }
 
 proc split_slow_nets {share buffer} {
+    # the library's limit is 320 ps on every pin: the design limit below it finds the near misses
+    set_max_transition [expr {$share * 320.0}] [current_design]
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set loads [dict create]
+    foreach line [split $violators "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
+    }
+    set split [split_loads $loads $buffer]
+    set_max_transition 320.0 [current_design]
+    puts "slew: $split nets within [expr {round(100 * $share)}]% of the slew limit split by a buffer, [llength $::split_left] left: $::split_left"
+    return $split
+}
+
+# a buffer half way between each net's driver and the given loads ({net {pin ...}}); returns
+# the number of nets split, and leaves those it could not split in split_left
+proc split_loads {loads buffer} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDefUnits])}]
     set ::macro_boxes {}
@@ -29,17 +48,6 @@ proc split_slow_nets {share buffer} {
     set die [$block getDieArea]
     set ::die_width [expr {[$die dx] / $dbu}]
     set ::die_height [expr {[$die dy] / $dbu}]
-
-    # the library's limit is 320 ps on every pin: the design limit below it finds the near misses
-    set_max_transition [expr {$share * 320.0}] [current_design]
-    with_output_to_variable violators {report_check_types -max_slew -violators}
-    set loads [dict create]
-    foreach line [split $violators "\n"] {
-        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
-    }
     set split 0
     set left {}
     dict for {net_name pin_names} $loads {
@@ -90,8 +98,7 @@ proc split_slow_nets {share buffer} {
             -buffer_name slew_split -net_name slew_split
         incr split
     }
-    set_max_transition 320.0 [current_design]
-    puts "slew: $split nets within [expr {round(100 * $share)}]% of the slew limit split by a buffer, [llength $left] left: $left"
+    set ::split_left $left
     return $split
 }
 

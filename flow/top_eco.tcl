@@ -212,13 +212,63 @@ if {$hold_slack < 1.5} {
     puts "eco: hold on OpenROAD's extraction is [format %.1f $hold_slack] ps away from the credit ends, nothing to change"
 }
 
-# nets over the slew limit on OpenROAD's extraction get a buffer half way too. the split
-# above reads the router's extraction, which read a net of the scan enable tree, from the
-# spine to the north band, under the limit where sign-off read 0.349 ns at SS against 0.32
-# (the layout with M7 straps every 5.4 um, before this step); an SLVT driver took it only to
-# 0.340 ns
-with_output_to_variable violators {report_check_types -max_slew -violators}
-if {[regexp {VIOLATED} $violators]} {
+read_sdc $::env(FLOW_SDC)
+
+# the credit window, timed one corner and mode a session as sign-off times it
+source $flow_dir/credit_trim.tcl
+credit_trim $build/eco_open.def $build/eco_open.spef $build/credit_swaps.tsv
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# nets over the slew limit as sign-off reads them, in OpenROAD sessions at SS in func and
+# shift on the DEF with the swaps, get a buffer half way. this session's delay calculation
+# reads long nets faster than OpenROAD's on the same parasitics: a net of the scan enable tree
+# from the spine to the north band read 0.291 ns here and 0.349 ns there and at sign-off,
+# against 0.32 (the layout with M7 straps every 5.4 um), so the split above, on this
+# session's reading, missed it
+proc slew_pins {def spef} {
+    global build flow_dir
+    set loads [dict create]
+    set script "fail=0
+"
+    foreach mode {func shift} {
+        set env [list PLATFORM_DIR=$::env(PLATFORM_DIR) CW_DEF=$def CW_SPEF=$spef CW_CORNER=SS \
+            CW_MODE=$mode CW_SDC=$::env(FLOW_SDC) \
+            CW_TILE_LEF=$::env(TILE_LEF) CW_TILE_LIB_DIR=[file dirname $::env(TILE_LIB)] \
+            CW_SLEW_OUT=$build/eco_slew_$mode.tsv]
+        file delete $build/eco_slew_$mode.tsv
+        append script "( env $env $::env(CREDIT_WINDOW_CMD) $flow_dir/credit_window.tcl > $build/eco_slew_$mode.log 2>&1 ) &\n"
+    }
+    append script "wait -n || fail=1\nwait -n || fail=1\nexit \$fail\n"
+    if {[catch {exec bash -c $script} message]} {
+        error "eco: a slew session failed ($message)"
+    }
+    foreach mode {func shift} {
+        set handle [open $build/eco_slew_$mode.tsv]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        if {![string match "# slew:*" [lindex $lines 0]]} {
+            error "eco: $build/eco_slew_$mode.tsv is no slew table"
+        }
+        foreach line [lrange $lines 1 end] {
+            if {$line eq ""} continue
+            lassign [split $line "\t"] name slew limit
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || $slew eq "" || $limit eq ""} {
+                error "eco: unread slew line in $build/eco_slew_$mode.tsv: $line"
+            }
+            if {[get_property $pin direction] ne "input"} continue
+            set net [get_full_name [get_nets -of_objects $pin]]
+            if {![dict exists $loads $net] || $name ni [dict get $loads $net]} {
+                dict lappend loads $net $name
+            }
+        }
+    }
+    return $loads
+}
+write_def $build/eco_slew.def
+set slow [slew_pins $build/eco_slew.def $build/eco_open.spef]
+if {[dict size $slow]} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -228,33 +278,21 @@ if {[regexp {VIOLATED} $violators]} {
         }
     }
     global_route -start_incremental
-    set split [split_slow_nets 1.0 BUFx6f_ASAP7_75t_SL]
+    set split [split_loads $slow BUFx6f_ASAP7_75t_SL]
+    puts "eco: [dict size $slow] nets over the slew limit in OpenROAD's reading, $split split, [llength $::split_left] left: $::split_left"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
-    detailed_route -output_drc $build/eco_open_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $build/eco_slew2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     global_connect
     check_placement -verbose
-    write_def $build/eco_open.def
-    open_extract $build/eco_open.def $build/eco_open.spef
-    with_output_to_variable violators {report_check_types -max_slew -violators}
-    if {[regexp {VIOLATED} $violators]} {
-        puts $violators
-        puts "eco: nets still over the slew limit on OpenROAD's extraction after the split"
-    }
 } else {
-    puts "eco: no net over the slew limit on OpenROAD's extraction"
+    puts "eco: no net over the slew limit in OpenROAD's reading"
 }
-read_sdc $::env(FLOW_SDC)
-
-# the credit window, timed one corner and mode a session as sign-off times it
-source $flow_dir/credit_trim.tcl
-credit_trim $build/eco_open.def $build/eco_open.spef $build/credit_swaps.tsv
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+file delete $build/eco_slew.def
 
 # written either way, so that the stages after it read one name. the stage's SPEF is
 # OpenROAD's extraction of the final DEF, as sign-off's
