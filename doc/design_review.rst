@@ -189,6 +189,9 @@ testbench, selected with ``+test=NAME``.
        the outer pads on the die's edges, and each bump feeding every strap of its net under a
        16 um pad. The drop fell to 3.19% on VDD and 3.27% on VSS with a 50 um array centred, to
        2.64% and 2.36% with its outer rows on the edges, and to 1.77% and 1.55% at 30 um,
-       worst in the south band.
-     - Sign-off IR drop of the top (the run records of the top grid, clock tree and credit
-       ECO, and of the credit window swaps and the finer bump array). Not closed.
+       worst in the south band. M7 straps of 0.288 um every 5.4 um, in place of 0.544 um
+       every 10.8 um, halve the current of each stacked via from the cells' rails: 1.25% on
+       VDD and 1.33% on VSS, worst at the tiles' supply nodes.
+     - Sign-off IR drop of the top passes on both rails at commit e1c85e7 (the run records
+       of the top grid, clock tree and credit ECO, of the credit window swaps and the finer
+       bump array, and of the M7 straps every 5.4 um).

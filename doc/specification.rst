@@ -635,7 +635,12 @@ The credit inputs are the narrowest case. Their 35% of the period, less the dera
 425 ps of insertion delay, leaves each credit register a window of a few ps between setup at SS
 and hold at FF, which one hold buffer can overshoot. The ECO stage therefore times the credit
 ends one corner and mode a session, as sign-off does, and moves them into the window by
-changing the threshold flavour of buffers on their paths, which keeps every wire.
+changing the threshold flavour of cells on their paths and of the credit register itself,
+which keeps every wire. The north band lies farthest from the clock pin, and its tree is
+mostly wire, so its registers see the clock later than the mean arrival at FF and earlier at
+SS; a path cell's swap gives about 1 ps of hold at FF for 4 ps of setup at SS, and a register's
+swap, where it helps, about as much of each. Ends that no swaps bring 1.5 ps inside both checks are brought
+1.0 or 0.5 ps inside.
 
 The mean insertion delay of the tile is about 175 ps at SS. The memory clock pins hang on a
 small tree of their own, as described under Floorplan.
@@ -646,7 +651,10 @@ Power
 
 The top grid is an M8 and M9 mesh over the whole die, fed at a bump array of about 30 um pitch
 (12 rows and 24 columns at 30.6 by 31.3 um, the outer pads' edges on the die's edges) with VDD
-and VSS interleaved, with M7 straps down to the tiles' M6 pins and the spine's grid. The plan
+and VSS interleaved, with M7 straps down to the tiles' M6 pins and the spine's grid. The M7
+straps are 0.288 um wide, a VDD and a VSS strap every 5.4 um: the cells' M1 and M2 rails reach
+them through stacked vias at every crossing, and in the south band, which draws 6 to 7 W/mm2,
+the vias and rails between straps every 10.8 um took about 9 mV of the drop. The plan
 took a 55 um pitch. The die draws about 4.3 W/mm2, and the drop of the mesh grows with the
 square of the pitch, so the array is denser than the plan's and its edge rows reach the die's
 edges. The package is not fixed, so the drop is an estimate. The static IR drop limit of 2% per rail is shared as

@@ -260,3 +260,33 @@ stage did not produce that figure.
      - 0
      - 0
      - 173,453 (tiles included)
+   * - :doc:`m7_straps`
+     - working tree before e1c85e7 (run A)
+     - quenda_pcs
+     - M7 straps every 5.4 um with the ECO of 29a2e6f; sign-off slack and electrical
+     - -0.4 (sign-off)
+     - -0.4 (sign-off)
+     - -1.8 (sign-off, FF; 13 credit ends)
+     - 0
+     - 0
+     - 173,444 (tiles included)
+   * - :doc:`m7_straps`
+     - e1c85e7
+     - quenda_pcs
+     - register and gate swaps on the credit ends; sign-off slack (pass), electrical (one net over the slew limit), power and IR (pass, 1.25% and 1.33%)
+     - +1.1 (sign-off; flat +1.1)
+     - 0 (sign-off)
+     - +0.8 (sign-off, FF; flat +1.0)
+     - 0
+     - 0
+     - 173,444 (tiles included)
+   * - :doc:`m7_straps`
+     - d8a7828 (run C)
+     - quenda_pcs
+     - nets over the slew limit in OpenROAD's reading split; flat timing, routed BIST simulation
+     - +1.3 (flat)
+     - 0 (flat)
+     - +0.7 (flat, FF)
+     - 0
+     - 0
+     - 173,444 (tiles included)

@@ -12,19 +12,22 @@ and scan. The chip carries two instances, one for each direction of the link.
 ![The routed top](doc/pictures/quenda_pcs_route.png)
 
 The routed top: eight tiles in two rows, the spine between them, port bands along the north,
-south and east edges, under the M8 and M9 supply mesh (the layout of commit 29a2e6f,
-runs/credit_window.rst).
+south and east edges, under the M8 and M9 supply mesh (the layout of commit d8a7828,
+runs/m7_straps.rst, run C).
 
 **Tile signed off, top not signed off.** The tile `pcs_tile` passes the whole sign-off run
-(SIGNOFF PASS, all three modes, at commit be4b8c6 and again in a clean clone's test command at
-9d065ea, 27 checks with the rest not applicable). The top `quenda_pcs` is
-routed to GDS with scan and its clock tree, with no marker from the router itself. Its sign-off
-meets setup (+3.5 ps) and hold (+1.6 ps) in every mode, and its electrical limits, power, LVS
-and RTL checks pass; flat timing across both levels is met. The static IR drop (1.77% against
-1.4%) and the other open items are listed in signoff/pending and below. The RTL is frozen at
-commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures of the top come from the
-layout of commit 29a2e6f (`make all` at PNR_THREADS=8, final DEF SHA-256 37faed3b,
-runs/credit_window.rst), unless a row names another run.
+(SIGNOFF PASS, all three modes, at commit be4b8c6, in a clean clone's test command at 9d065ea,
+and again on the build of e1c85e7 with 28 checks passed and the rest not applicable). The top
+`quenda_pcs` is routed to GDS with scan and its clock tree, with no marker from the router
+itself. With M7 straps every 5.4 um (commit e1c85e7) its static IR drop meets the
+specification's 1.4% on both rails (VDD 1.25%, VSS 1.33%), and its sign-off meets setup
+(+1.1 ps) and hold (+0.8 ps) in every mode; flat timing across both levels is met. On that
+layout sign-off's electrical check failed on one net of the scan enable tree (slew 0.349 ns
+against 0.32); commit d8a7828 splits it, and sign-off's electrical check of the d8a7828 layout
+had not ended when this was written. The open items are listed in signoff/pending and below.
+The RTL is frozen at commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures of the
+top come from the layout of commit e1c85e7 (`make all` at PNR_THREADS=8, final DEF SHA-256
+7538e562, runs/m7_straps.rst, run B), unless a row names another run.
 
 ## Targets
 
@@ -33,19 +36,19 @@ runs/credit_window.rst), unless a row names another run.
 | throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
 | blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
 | setup and hold, tile, every mode and corner, extracted | 0 ps | setup +29.3 ps, hold +7.5 ps | runs/signoff_tile.rst (sign-off slack) |
-| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +3.5 ps at SS, hold +1.6 ps at FF (54 of 54 items) | sign-off slack, runs/credit_window.rst |
-| flat timing across both levels, every mode | 0 ps | setup +0.4 ps at SS, hold +2.0 ps at FF; hold inside a tile +8.0 ps at FF | `make check-flat-timing`, runs/credit_window.rst |
+| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +1.1 ps at SS, hold +0.8 ps at FF (54 of 54 items) | sign-off slack, runs/m7_straps.rst (run B) |
+| flat timing across both levels, every mode | 0 ps | setup +1.1 ps at SS, hold +1.0 ps at FF; hold inside a tile +8.0 ps at FF (at d8a7828: +1.3 and +0.7 ps) | `make check-flat-timing`, runs/m7_straps.rst |
 | setup slack at macro pins | at least 30 ps | 72.5 ps on the routed tile, with its SPEF | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
-| SLVT share | at most 28% | 9.20% of the layout's cells, flat | `make check-slvt` |
-| scan chains | 36, lengths within 10% | 36 of 2,468 or 2,469 flops (spread 0.0%), shift through every chain passes (at 6f9919a) | runs/scan_stitch.rst, `make check-scan` |
+| SLVT share | at most 28% | 9.11% of the layout's cells, flat | `make check-slvt` |
+| scan chains | 36, lengths within 10% | 36 of 2,468 or 2,469 flops (spread 0.0%), shift through every chain passes (2,533 cycles) | runs/scan_stitch.rst, `make check-scan` |
 | BIST through packets, names a failing macro | every macro | all 80, 2,593 cycles (RTL) | `+test=bist`, `+test=bist_fault` |
-| routed flat BIST simulation | under 50,000 cycles | 2,903 cycles on the routed netlists, all 80 macros | `make check-bist-netlist` |
+| routed flat BIST simulation | under 50,000 cycles | 2,903 cycles on the routed netlists of d8a7828, all 80 macros | `make check-bist-netlist` |
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
 | routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers, but sign-off's router check found 38 markers in its first window (4812a34; not run to its end on a later layout) | runs/signoff_tile.rst, runs/top_checks_second.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 1.77%, VSS 1.55% in the south band, 182 of 2.8 million VDD points over 1.4% (2.64% and 2.36% with bumps at 50 um, 3ff25f9) | sign-off ir, runs/credit_window.rst |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile 0.32%; top VDD 1.25% (8.7 mV), VSS 1.33% (9.3 mV), worst at the tiles' supply nodes (1.77% and 1.55% with M7 straps every 10.8 um, 29a2e6f) | sign-off ir, runs/m7_straps.rst (run B) |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 25 of 30 and 17 of 20 | signoff/pending |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 | tile size | about 36,000 cells (plan) | 20,860 at synthesis | runs/synth_first.rst |
@@ -59,35 +62,43 @@ two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
-tile's whole sign-off run; the top's setup and hold in every mode, electrical limits, power,
-grid, macros, parasitics, corners, DRC, clocks, constraint and exception checks on the layout
-of 29a2e6f (sign-off,
-runs/credit_window.rst; antenna has no rules in the kit, and DRC ran on a fifth of the
-windows, as sign-off samples them); its RTL,
-structure, placement and crossing checks on the layout of 3ff25f9, which differs from 29a2e6f
-in five cells' threshold flavour and in the bump list (runs/top_fences_slew_bumps.rst); flat
-timing across both levels; the routed BIST simulation; the own checks listed in the table.
+tile's whole sign-off run; the top's setup and hold in every mode, power and static IR drop
+on the layout of e1c85e7 (sign-off, runs/m7_straps.rst); its electrical limits, grid, macros,
+parasitics, corners, DRC, clocks, constraint and exception checks on the layout of 29a2e6f
+(sign-off, runs/credit_window.rst; antenna has no rules in the kit, and DRC ran on a fifth of
+the windows, as sign-off samples them), which differs from e1c85e7 in its M7 straps, its pin
+places and all that follows from them, so these were not rerun on the later layouts; its RTL,
+structure, placement and crossing checks on the layout of 3ff25f9
+(runs/top_fences_slew_bumps.rst); flat timing across both levels; the routed BIST simulation;
+the own checks listed in the table.
 
 Open, each with its figure in signoff/pending:
 
-* the top's static IR drop: 1.77% on VDD and 1.55% on VSS against 1.4% at 29a2e6f, worst in
-  the south band, with 182 of 2.8 million VDD points over 1.4%. Three changes of the grid and
-  bumps took it from 10.3% to 1.77%; about 9 mV of the band's drop lies in its path from M8 to
-  the cells, which the bump pitch does not reach (runs/credit_window.rst);
+* the top's electrical limits: on the layout of e1c85e7 one net of the scan enable tree
+  reached 0.349 ns of slew at SS against 0.32, since the ECO read slew in the place-and-route
+  session, which read it at 0.291 ns. Commit d8a7828 splits the nets that OpenROAD reads over
+  the limit, after which OpenROAD reads none; sign-off's electrical check of that layout had
+  not ended when this was written (runs/m7_straps.rst);
 * the top's clock tree: built timing-driven, its insertion delay moved by 130 ps with small
   changes of placement, so it is built without timing (runs/top_grid_tree.rst);
 * routing congestion at the spine's south edge, where the block bus meets about 1,900 tile
-  pins on each 170 um edge: global routing leaves 17,351 overfull gcell edges, which detailed
-  routing clears (runs/route_top.rst, runs/top_fences_slew_bumps.rst);
+  pins on each 170 um edge: global routing leaves 22,411 overfull gcell edges (17,351 with
+  M7 straps every 10.8 um), which detailed routing clears (runs/route_top.rst,
+  runs/m7_straps.rst);
 * the top's mutant score (25 of 30 against 26): the sign-off tool's equivalence proofs of the
   survivors need about 40 GB each and were killed for memory on this machine; not retried;
 * sign-off's router check of the top: 38 markers in its first window at 4812a34, where the
   router reported none; it had not ended after four hours then, and was not run to its end
   on a later layout;
-* the top's gate-simulation check was not rerun on the layout of 29a2e6f (it passed on the
-  final netlist of 4812a34, runs/signoff_top.rst), and no whole sign-off run of the top was
+* the top's gate-simulation check was not rerun on the layouts of 29a2e6f, e1c85e7 or d8a7828
+  (it passed on the final netlist of 4812a34, runs/signoff_top.rst), and no whole sign-off run of the top was
   made: its checks were run in parts, and the early checks, equivalence and LVS run in the
   test command.
+
+A weakness that meets its limit: 12 credit ends lie between 0.5 and 1.5 ps inside their
+setup and hold checks, where the ECO aims at 1.5 ps, since the north band's clock arrives 50 ps
+after the mean arrival at FF and 65 ps before it at SS; sign-off read the same figures as the
+ECO's sessions (runs/m7_straps.rst).
 
 The GDS merge writes no time of day since commit 5ab732b, so a merge of the same
 inputs repeats byte for byte. Before, a tile GDS merged again differed from the one that the
