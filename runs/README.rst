@@ -283,10 +283,10 @@ stage did not produce that figure.
    * - :doc:`m7_straps`
      - d8a7828 (run C)
      - quenda_pcs
-     - nets over the slew limit in OpenROAD's reading split; flat timing, routed BIST simulation
-     - +1.3 (flat)
-     - 0 (flat)
-     - +0.7 (flat, FF)
+     - nets over the slew limit in OpenROAD's reading split; sign-off slack and electrical (pass), flat timing, routed BIST simulation
+     - +1.2 (sign-off; flat +1.3)
+     - 0 (sign-off)
+     - +0.8 (sign-off, FF; flat +0.7)
      - 0
      - 0
      - 173,444 (tiles included)

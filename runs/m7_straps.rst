@@ -131,7 +131,7 @@ Sign-off ``--only slack,electrical`` (``-j 4``) beside it::
 
 Setup (+1.118 ps) and hold (+0.792 ps) came out as the ECO's last credit sessions had read
 them (+1.12 and +0.79 ps). The electrical miss is the net of run A, which the ECO's slew step
-of this commit did not see (below); it is listed in signoff/pending. From the
+of this commit did not see (below). From the
 report's voltage tables (2.8 million points a net, none over 9.8 mV):
 
 ============================== ================== ==================
@@ -163,9 +163,15 @@ On the database of run B before its last save, the new step read::
 and OpenROAD sessions at SS in func and shift on the final DEF and SPEF then read no pin over
 its slew limit. Final DEF SHA-256 affbf164. On this layout flat timing (``flat_timing.sh``, 4
 threads) passes 15 reports with setup +1.3 ps at SS and hold +0.7 ps at FF, the routed BIST
-simulation passes in 2,903 cycles on all 80 macros, and ``check_slvt.py`` passes. Sign-off's
-electrical and slack checks of this layout (``--only slack,electrical``) had not ended when
-this record was written.
+simulation passes in 2,903 cycles on all 80 macros, and ``check_slvt.py`` passes. Sign-off
+``--only slack,electrical`` (``-j 4``)::
+
+  PASS  electrical   19 of 19 items passed, 4875 s
+  PASS  slack        54 of 54 items passed, 4880 s
+  figures: period_ns=0.6779 setup_slack_ns=0.001159 hold_slack_ns=0.000757
+
+The electrical row left the pending list. Power and IR were not rerun on this layout, which
+differs from that of run B in one buffer and its wires.
 
 Not run
 =======

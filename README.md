@@ -23,11 +23,13 @@ itself. With M7 straps every 5.4 um (commit e1c85e7) its static IR drop meets th
 specification's 1.4% on both rails (VDD 1.25%, VSS 1.33%), and its sign-off meets setup
 (+1.1 ps) and hold (+0.8 ps) in every mode; flat timing across both levels is met. On that
 layout sign-off's electrical check failed on one net of the scan enable tree (slew 0.349 ns
-against 0.32); commit d8a7828 splits it, and sign-off's electrical check of the d8a7828 layout
-had not ended when this was written. The open items are listed in signoff/pending and below.
+against 0.32); commit d8a7828 splits it, and on its layout sign-off's electrical limits pass
+(19 of 19) and setup (+1.2 ps) and hold (+0.8 ps) pass again. The open items are listed in
+signoff/pending and below.
 The RTL is frozen at commit 9cd0fbe (doc/specification.rst, RTL freeze). Layout figures of the
 top come from the layout of commit e1c85e7 (`make all` at PNR_THREADS=8, final DEF SHA-256
-7538e562, runs/m7_straps.rst, run B), unless a row names another run.
+7538e562, runs/m7_straps.rst, run B), unless a row names another run; the final layout of the
+head, d8a7828, differs from it in one buffer of the scan enable tree (final DEF affbf164).
 
 ## Targets
 
@@ -36,7 +38,7 @@ top come from the layout of commit e1c85e7 (`make all` at PNR_THREADS=8, final D
 | throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
 | blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
 | setup and hold, tile, every mode and corner, extracted | 0 ps | setup +29.3 ps, hold +7.5 ps | runs/signoff_tile.rst (sign-off slack) |
-| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +1.1 ps at SS, hold +0.8 ps at FF (54 of 54 items) | sign-off slack, runs/m7_straps.rst (run B) |
+| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +1.2 ps at SS, hold +0.8 ps at FF (54 of 54 items, d8a7828; +1.1 and +0.8 at e1c85e7) | sign-off slack, runs/m7_straps.rst (runs B and C) |
 | flat timing across both levels, every mode | 0 ps | setup +1.1 ps at SS, hold +1.0 ps at FF; hold inside a tile +8.0 ps at FF (at d8a7828: +1.3 and +0.7 ps) | `make check-flat-timing`, runs/m7_straps.rst |
 | setup slack at macro pins | at least 30 ps | 72.5 ps on the routed tile, with its SPEF | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 2,980 entries (RTL) | `make check-drain-latency` |
@@ -62,8 +64,10 @@ two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
-tile's whole sign-off run; the top's setup and hold in every mode, power and static IR drop
-on the layout of e1c85e7 (sign-off, runs/m7_straps.rst); its electrical limits, grid, macros,
+tile's whole sign-off run; the top's setup and hold in every mode and its electrical limits
+on the layout of d8a7828, its power and static IR drop on the layout of e1c85e7, which
+differs from d8a7828 in one buffer of the scan enable tree (sign-off, runs/m7_straps.rst); its
+grid, macros,
 parasitics, corners, DRC, clocks, constraint and exception checks on the layout of 29a2e6f
 (sign-off, runs/credit_window.rst; antenna has no rules in the kit, and DRC ran on a fifth of
 the windows, as sign-off samples them), which differs from e1c85e7 in its M7 straps, its pin
@@ -74,11 +78,6 @@ the own checks listed in the table.
 
 Open, each with its figure in signoff/pending:
 
-* the top's electrical limits: on the layout of e1c85e7 one net of the scan enable tree
-  reached 0.349 ns of slew at SS against 0.32, since the ECO read slew in the place-and-route
-  session, which read it at 0.291 ns. Commit d8a7828 splits the nets that OpenROAD reads over
-  the limit, after which OpenROAD reads none; sign-off's electrical check of that layout had
-  not ended when this was written (runs/m7_straps.rst);
 * the top's clock tree: built timing-driven, its insertion delay moved by 130 ps with small
   changes of placement, so it is built without timing (runs/top_grid_tree.rst);
 * routing congestion at the spine's south edge, where the block bus meets about 1,900 tile
