@@ -51,11 +51,22 @@ module lane_lock
     period_last_q <= period_words_q - COUNT_BITS'(1);
   end
 
-  // The period follows the register while hunting and is frozen from the candidate on, so a
-  // change written while locked applies at the next hunt.
+  // The period follows the register while hunting and is held from the candidate on. A
+  // register value that differs from the held one returns the lane to HUNT, so a new period
+  // takes effect on a locked lane too.
+  logic period_changed_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n || state_q == STATE_HUNT) begin
       hunt_period_last_q <= period_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_changed_q <= 1'b0;
+    end else begin
+      period_changed_q <= state_q != STATE_HUNT && hunt_period_last_q != period_last_q;
     end
   end
 
@@ -147,6 +158,10 @@ module lane_lock
       base_offset <= '0;
       locked <= 1'b0;
       lane_code <= '0;
+    end else if (period_changed_q) begin
+      state_q <= STATE_HUNT;
+      locked <= 1'b0;
+      word_count_q <= '0;
     end else begin
       case (state_q)
         STATE_HUNT: begin
@@ -196,7 +211,8 @@ module lane_lock
     end
   end
 
-  // words to the deskew buffer
+  // words to the deskew buffer; the marker flag marks the expected marker position, good or
+  // bad, so a bad marker counts only toward a lock loss
   always_ff @(posedge clk) begin
     word <= aligned_word;
   end
@@ -207,7 +223,7 @@ module lane_lock
       word_marker <= 1'b0;
     end else begin
       word_valid <= aligned_valid && state_q == STATE_LOCKED;
-      word_marker <= expected && common_good;
+      word_marker <= expected;
     end
   end
 

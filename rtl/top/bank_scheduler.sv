@@ -28,7 +28,8 @@ module bank_scheduler
 
   output logic [31:0]                 block_count,
   output logic [31:0]                 drop_count,
-  output logic                        capture_idle
+  output logic                        capture_idle,
+  output logic                        banks_free
 );
 
   // cycles without capture and without a block before the pipeline counts as empty
@@ -296,6 +297,16 @@ module bank_scheduler
       end else begin
         drop_count <= drop_count + 32'(dropped_total);
       end
+    end
+  end
+
+  // every bank free of its drain and no handover due: the deskew releases only then, so each
+  // tile can take blocks until its other bank has drained, after any kind of restart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      banks_free <= 1'b0;
+    end else begin
+      banks_free <= !(|bank_busy) && !(|handover) && !(|handover_flag);
     end
   end
 

@@ -10,6 +10,7 @@ module deskew_control
   input  logic                rst_n,
 
   input  logic                capture_run,
+  input  logic                banks_free,
   input  logic [LANES-1:0]    lane_locked,
   input  logic [4*LANES-1:0]  lane_code,
   input  logic [LANES-1:0]    word_written,
@@ -112,7 +113,8 @@ module deskew_control
   assign flag_in = accept_flags ? marker_beat : '0;
   assign flags_now = window_open_q ? (flags_q | flag_in) : flag_in;
   assign all_flagged = &flags_now;
-  assign release_now = accept_flags & all_flagged & capture_run & lock_all_q & permuted_q;
+  assign release_now = accept_flags & all_flagged & capture_run & lock_all_q & permuted_q
+                     & banks_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

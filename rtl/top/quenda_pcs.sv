@@ -117,6 +117,7 @@ module quenda_pcs
   logic [2:0]                 deskew_status;
   logic                       deskew_pipeline_empty;
   logic                       capture_run;
+  logic                       banks_free;
 
   deskew_control #(
     .RELEASE_DEPTH (RELEASE_DEPTH),
@@ -126,6 +127,7 @@ module quenda_pcs
     .clk            (clk),
     .rst_n          (spine_rst_n),
     .capture_run    (capture_run),
+    .banks_free     (banks_free),
     .lane_locked    (lane_locked),
     .lane_code      (lane_code),
     .word_written   (word_written),
@@ -301,7 +303,8 @@ module quenda_pcs
     .handover_count   (handover_count),
     .block_count      (block_count),
     .drop_count       (drop_count),
-    .capture_idle     (capture_idle)
+    .capture_idle     (capture_idle),
+    .banks_free       (banks_free)
   );
 
   block_bus u_block_bus (
