@@ -73,7 +73,10 @@
       "+test=resets",
       "+test=flush",
       "+test=overflow",
-      "+test=model_vectors"
+      "+test=model_vectors",
+      "+test=marker_error",
+      "+test=quick_restart",
+      "+test=late_period"
     ],
     "timescale": "1ns/1ps"
   },

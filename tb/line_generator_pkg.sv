@@ -29,6 +29,8 @@ package line_generator_pkg;
     bit filler_only [LANES];
     bit corrupt_markers [LANES];
     int corrupt_count [LANES];
+    int flip_bit [LANES];
+    int flip_count [LANES];
     bit bad_inverse [LANES];
     bit gap_after_marker [LANES];
     int stall_cycles [LANES];
@@ -99,6 +101,8 @@ package line_generator_pkg;
         filler_only[lane] = 0;
         corrupt_markers[lane] = 0;
         corrupt_count[lane] = 0;
+        flip_bit[lane] = 0;
+        flip_count[lane] = 0;
         bad_inverse[lane] = 0;
         gap_after_marker[lane] = 0;
         gap_pending[lane] = 0;
@@ -456,6 +460,12 @@ package line_generator_pkg;
               word[23:0] = ~word[23:0];
             if (marker_word[slot] && corrupt_count[lane] > 0)
               corrupt_count[lane]--;
+
+            // one line bit error in the next markers
+            if (marker_word[slot] && flip_count[lane] > 0) begin
+              word[flip_bit[lane]] = ~word[flip_bit[lane]];
+              flip_count[lane]--;
+            end
 
             // UM3..UM5 no longer the complement of UM0..UM2
             if (bad_inverse[lane] && marker_word[(slot + WORD_RING - 1) % WORD_RING])

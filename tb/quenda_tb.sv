@@ -64,6 +64,8 @@ module quenda_tb;
   int entries_since_reset;
   int port_entries [TILES];
   longint last_drain_cycle;
+  longint port_last_cycle [TILES];
+  int drain_bursts;
   longint done_rise_cycle;
   bit done_level;
   event tick;
@@ -144,6 +146,9 @@ module quenda_tb;
           entries_since_reset++;
           port_entries[port]++;
           last_drain_cycle = cycle;
+          if (cycle > port_last_cycle[port] + 8)
+            drain_bursts++;
+          port_last_cycle[port] = cycle;
           if (model_mode)
             model_entry(port, drain_data[ENTRY_BITS*port +: ENTRY_BITS]);
           else
@@ -665,13 +670,12 @@ module quenda_tb;
     wait_release(1500, release_cycle);
     wait_cycles(200);
 
-    // a marker period written while locked waits for the next hunt
-    write_register(15, REG_MARKER_PERIOD, 32'd32);
-    expect_register(15, REG_MARKER_PERIOD, 32'hFFFF, 32'd32, "MARKER_PERIOD written while locked");
+    // the period already held, written while locked, changes nothing
+    write_register(15, REG_MARKER_PERIOD, 32'd16);
+    expect_register(15, REG_MARKER_PERIOD, 32'hFFFF, 32'd16, "MARKER_PERIOD written while locked");
     wait_cycles(700);
     expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, 0, "restart after MARKER_PERIOD write");
     expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF, "lock after MARKER_PERIOD write");
-    write_register(15, REG_MARKER_PERIOD, 32'd16);
 
     // bad markers on the latest lane
     note($sformatf("lane %0d sends bad markers", late));
@@ -695,20 +699,11 @@ module quenda_tb;
     check_counts();
     check_capture(0);
 
-    // a marker period of 20 written while locked: three missed markers in a row at a period of
-    // 16, so only lanes that took 20 at their next hunt stay locked on the new line
+    // bad markers on every lane force a new hunt, then the line changes its period to 20 and the
+    // host writes it while the lanes hunt
     write_register(15, REG_CONTROL, 32'h1);
     wait_release(1500, release_cycle);
     wait_cycles(200);
-    write_register(15, REG_MARKER_PERIOD, 32'd20);
-    read_register(15, REG_RESTART_COUNT, restarts);
-    wait_cycles(400);
-    expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
-                    "restart after MARKER_PERIOD 20 while locked");
-    expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
-                    "lock after MARKER_PERIOD 20 while locked");
-
-    // bad markers on every lane force a new hunt, then the line changes its period
     for (int lane = 0; lane < LANES; lane++)
       line.corrupt_markers[lane] = 1;
     value = 32'hFFFF;
@@ -720,6 +715,7 @@ module quenda_tb;
       report_error($sformatf("lanes still locked after bad markers on every lane, lock status %h",
                              value));
     line.marker_period = 20;
+    write_register(15, REG_MARKER_PERIOD, 32'd20);
     for (int lane = 0; lane < LANES; lane++)
       line.corrupt_markers[lane] = 0;
     wait_release(2500, release_cycle);
@@ -733,18 +729,18 @@ module quenda_tb;
     check_counts();
     check_capture(0);
 
-    // a write in the first cycles after a release also waits for the next release
+    // the held period written in the first cycles after a release changes nothing either
     write_register(15, REG_CONTROL, 32'h1);
     value = 32'h0;
     while (!value[16] && cycle < release_cycle + 3000)
       read_register(15, REG_LOCK_STATUS, value);
     note($sformatf("released, lock status %h", value));
-    write_register(15, REG_MARKER_PERIOD, 32'd16);
-    note("MARKER_PERIOD 16 written");
+    write_register(15, REG_MARKER_PERIOD, 32'd20);
+    note("MARKER_PERIOD 20 written");
     read_register(15, REG_RESTART_COUNT, restarts);
     wait_cycles(1200);
     expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
-                    "restart after MARKER_PERIOD 16 right after release");
+                    "restart after MARKER_PERIOD 20 right after release");
     stop_and_drain();
     check_counts();
     check_capture(0);
@@ -1709,6 +1705,149 @@ module quenda_tb;
                              model_blocks[0]));
   endtask
 
+  // Single line bit errors in the common marker bits of one lane at a time, and two bad markers
+  // in a row on one lane. Each counts only toward a lock loss, so capture runs on without a
+  // restart or a gap.
+  task automatic run_marker_error();
+    longint release_cycle;
+    logic [31:0] value;
+
+    line.randomize_lanes(118);
+    start_up(40);
+    wait_release(2500, release_cycle);
+    wait_cycles(400);
+    for (int round = 0; round < 8; round++) begin
+      int lane;
+      int position;
+      int count;
+      lane = line.random_below(LANES);
+      position = line.random_below(48);
+      line.flip_bit[lane] = position < 24 ? position : position + 8;
+      count = round == 5 ? 2 : 1;
+      line.flip_count[lane] = count;
+      note($sformatf("bit %0d of the next %0d markers of lane %0d flipped", line.flip_bit[lane],
+                     count, lane));
+      while (line.flip_count[lane] > 0)
+        @(tick);
+      wait_cycles(200 + line.random_below(300));
+      expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, 32'h0,
+                      $sformatf("restart after a bit error in a marker of lane %0d", lane));
+      expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
+                      $sformatf("lock after a bit error in a marker of lane %0d", lane));
+    end
+    read_register(15, REG_DROP_COUNT, value);
+    if (value != 0)
+      report_error($sformatf("DROP_COUNT %0d after marker bit errors", value));
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
+    if (board.first_entries != 1)
+      report_error($sformatf("%0d starts of capture, expected one", board.first_entries));
+  endtask
+
+  // Capture stops 0 to 40 cycles after a full bank's handover and starts again 2 to 150 cycles
+  // later, while the full bank drains. With credits to spare, no block is dropped.
+  task automatic run_quick_restart();
+    longint release_cycle;
+    logic [31:0] value;
+    int gaps [6] = '{2, 150, 40, 96, 10, 70};
+
+    line.randomize_lanes(40);
+    for (int port = 0; port < TILES; port++)
+      writer[port].capacity = 4096;
+    start_up(40);
+    write_register(15, REG_IDLE_TIMEOUT, 32'd64);
+    wait_release(1500, release_cycle);
+    for (int round = 0; round < 6; round++) begin
+      int bursts;
+      int delay;
+      wait_cycles(300);
+      bursts = drain_bursts;
+      while (drain_bursts == bursts)
+        @(tick);
+      delay = line.random_below(41);
+      wait_cycles(delay);
+      write_register(15, REG_CONTROL, 32'h0);
+      wait_cycles(gaps[round]);
+      write_register(15, REG_CONTROL, 32'h1);
+      note($sformatf("capture stopped %0d cycles after a drain began, started %0d cycles later",
+                     delay, gaps[round]));
+      wait_release(2000, release_cycle);
+      read_register(15, REG_DROP_COUNT, value);
+      if (value != 0)
+        report_error($sformatf("DROP_COUNT %0d after restart %0d", value, round));
+    end
+    wait_cycles(400);
+    read_register(15, REG_DROP_COUNT, value);
+    if (value != 0)
+      report_error($sformatf("DROP_COUNT %0d with credits to spare", value));
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
+  endtask
+
+  // The line runs through the reset, so lanes can lock with the reset period of 4096 before the
+  // host writes MARKER_PERIOD. The line's period of 16 divides 4096, so those lanes see a good
+  // marker at every check. The write returns them to HUNT, and capture starts within the lock
+  // time and one release.
+  task automatic run_late_period();
+    longint release_cycle;
+    longint written;
+    logic [31:0] value;
+    logic [31:0] restarts;
+    longint marker_seen;
+
+    // written as soon as the first lanes show locked
+    line.randomize_lanes(118);
+    wait_cycles(40);
+    release_reset(0.3);
+    wait_reset_status();
+    value = '0;
+    while (value[15:0] == 0 && cycle < 3000)
+      read_register(15, REG_LOCK_STATUS, value);
+    write_register(15, REG_MARKER_PERIOD, 32'd16);
+    written = cycle;
+    note($sformatf("MARKER_PERIOD 16 written at lock status %h", value));
+    wait_release(1200, release_cycle);
+    if (release_cycle >= 0)
+      note($sformatf("released %0d cycles after the write", release_cycle - written));
+    read_register(15, REG_RESTART_COUNT, restarts);
+    wait_cycles(1500);
+    expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
+                    "restart after the release with MARKER_PERIOD 16");
+    expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF, "lock with MARKER_PERIOD 16");
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
+
+    // reset between the early lanes' marker and the late ones', written once every lane is locked
+    assert_reset(0.2);
+    marker_seen = line.markers_sent[3];
+    while (line.markers_sent[3] == marker_seen)
+      @(tick);
+    wait_cycles(45);
+    release_reset(0.3);
+    wait_reset_status();
+    value = '0;
+    while (value[15:0] != 16'hFFFF && cycle < 20000)
+      read_register(15, REG_LOCK_STATUS, value);
+    write_register(15, REG_MARKER_PERIOD, 32'd16);
+    written = cycle;
+    note($sformatf("MARKER_PERIOD 16 written at lock status %h", value));
+    wait_release(1200, release_cycle);
+    if (release_cycle >= 0)
+      note($sformatf("released %0d cycles after the write", release_cycle - written));
+    read_register(15, REG_RESTART_COUNT, restarts);
+    wait_cycles(1500);
+    expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
+                    "restart after the second release with MARKER_PERIOD 16");
+    expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
+                    "lock after the second write of MARKER_PERIOD 16");
+    stop_and_drain();
+    check_counts();
+    check_capture(0);
+  endtask
+
   // run selection
   initial begin
     logic [63:0] seed64;
@@ -1743,6 +1882,9 @@ module quenda_tb;
     last_served = -1;
     entries_since_reset = 0;
     last_drain_cycle = -1;
+    drain_bursts = 0;
+    for (int port = 0; port < TILES; port++)
+      port_last_cycle[port] = -100;
     done_rise_cycle = -1;
     done_level = 0;
     switch_watch = 0;
@@ -1772,6 +1914,9 @@ module quenda_tb;
       "flush": run_flush();
       "overflow": run_overflow();
       "model_vectors": run_model_vectors();
+      "marker_error": run_marker_error();
+      "quick_restart": run_quick_restart();
+      "late_period": run_late_period();
       default: report_error($sformatf("unknown run %s", test));
     endcase
     finish_run();

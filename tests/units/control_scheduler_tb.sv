@@ -29,6 +29,7 @@ module control_scheduler_tb;
   logic [31:0]                 block_count;
   logic [31:0]                 drop_count;
   logic                        capture_idle;
+  logic                        banks_free;
 
   bank_scheduler dut (.*);
 
@@ -149,6 +150,9 @@ module control_scheduler_tb;
       for (int b = 0; b < BANKS; b++) begin
         if (bank_fill[b] == BANK_DEPTH) begin
           fail($sformatf("bank %0d full without a handover in the cycle of its last write", b));
+        end
+        if (banks_free && bank_draining[b] && handover_cycle[b] < cycle - 1) begin
+          fail($sformatf("banks free while bank %0d drains", b));
         end
       end
 

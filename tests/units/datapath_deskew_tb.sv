@@ -12,6 +12,7 @@ module datapath_deskew_tb;
   always #1 clk = ~clk;
 
   logic                capture_run;
+  logic                banks_free;
   logic [LANES-1:0]    lane_locked;
   logic [4*LANES-1:0]  lane_code;
   logic [LANES-1:0]    word_written;
@@ -32,6 +33,7 @@ module datapath_deskew_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .capture_run    (capture_run),
+    .banks_free     (banks_free),
     .lane_locked    (lane_locked),
     .lane_code      (lane_code),
     .word_written   (word_written),
@@ -240,6 +242,7 @@ module datapath_deskew_tb;
     int order [LANES];
     rst_n = 1'b0;
     capture_run = 1'b1;
+    banks_free = 1'b1;
     gaps_on = gaps;
     inject_misalignment = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -375,6 +378,17 @@ module datapath_deskew_tb;
     repeat (3 * MARKER_WORDS) @(negedge clk);
     expect_count("releases after capture resumes", releases, 2);
     check_map();
+
+    // a bank still draining holds the release after a restart
+    capture_run = 1'b0;
+    banks_free = 1'b0;
+    repeat (30) @(negedge clk);
+    capture_run = 1'b1;
+    repeat (3 * MARKER_WORDS) @(negedge clk);
+    expect_count("releases while a bank drains", releases, 2);
+    banks_free = 1'b1;
+    repeat (2 * MARKER_WORDS) @(negedge clk);
+    expect_count("releases once every bank is free", releases, 3);
 
     if (errors != 0) begin
       $fatal(1, "deskew control: %0d errors", errors);

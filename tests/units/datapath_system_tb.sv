@@ -58,6 +58,7 @@ module datapath_system_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .capture_run    (capture_run),
+    .banks_free     (1'b1),
     .lane_locked    (lane_locked),
     .lane_code      (lane_code),
     .word_written   (word_written),

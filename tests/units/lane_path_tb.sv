@@ -141,6 +141,7 @@ module lane_path_tb
   longint      last_marker_word = -1;
   logic [79:0] aligned_ring [HISTORY];
   bit          marker_ring [HISTORY];
+  bit          good_ring [HISTORY];
   logic [79:0] previous_aligned = '0;
   int          valid_mode = 0;
   int          gearbox_phase = 0;
@@ -167,20 +168,23 @@ module lane_path_tb
     logic [79:0]  aligned;
     logic [119:0] marker;
     bit           is_marker;
+    bit           is_good;
     int           bad_bit;
     aligned = random_word();
     marker = marker_bits(line_code);
     is_marker = 1'b0;
+    is_good = 1'b0;
     if (group_count == 0 && group_word == 0) begin
       aligned = marker[79:0];
       is_marker = 1'b1;
+      is_good = 1'b1;
       last_marker_word = word_count;
       if (corrupt_markers > 0) begin
         bad_bit = $urandom_range(55, 32);
         aligned[bad_bit] = !aligned[bad_bit];
         corrupt_markers--;
         corrupted_sent++;
-        is_marker = 1'b0;
+        is_good = 1'b0;
       end
     end
     if (group_count == 0 && group_word == 1) begin
@@ -188,6 +192,7 @@ module lane_path_tb
     end
     aligned_ring[word_count % HISTORY] = aligned;
     marker_ring[word_count % HISTORY] = is_marker;
+    good_ring[word_count % HISTORY] = is_good;
     word_count++;
     group_word++;
     if (group_word == GROUP_WORDS) begin
@@ -460,7 +465,7 @@ module lane_path_tb
     // two bad markers then a good one keep the lock
     corrupt_markers = 2;
     corrupted_sent = 0;
-    while (corrupted_sent < 2 || marker_ring[last_marker_word % HISTORY] == 1'b0) begin
+    while (corrupted_sent < 2 || good_ring[last_marker_word % HISTORY] == 1'b0) begin
       step();
       if (!locked) begin
         fail("lock lost after fewer than three bad markers");
@@ -505,25 +510,22 @@ module lane_path_tb
     wait_lock(lock_limit(16), "period change setup");
     run(period_cycles(16));
 
-    // a register change while locked leaves the lock alone
-    marker_period = 16'd17;
+    // the same value written again leaves the lock alone
+    marker_period = 16'd16;
     beats_before = beats;
     run(3 * period_cycles(16));
     if (!locked || beats - beats_before < 2) begin
-      fail($sformatf("period change while locked: locked %b, %0d beats", locked, beats - beats_before));
+      fail($sformatf("same period written while locked: locked %b, %0d beats", locked,
+                     beats - beats_before));
     end
 
-    // the line follows, so three bad markers lead to a hunt with the new period
+    // a new register value returns the locked lane to a hunt with the new period
     check_data = 1'b0;
     line_period = 17;
-    while (locked) begin
-      step();
-      if (cycle > 200000) begin
-        break;
-      end
-    end
+    marker_period = 16'd17;
+    run(8);
     if (locked) begin
-      fail("no lock loss after the line period changed");
+      fail("still locked 8 cycles after a new marker period");
     end
     wait_lock(lock_limit(17), "relock with the new period");
     check_data = 1'b1;
