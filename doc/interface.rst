@@ -49,8 +49,9 @@ Tile ports
 
 Every tile pin stands on the spine edge. Every tile input is registered inside the tile with no
 logic before the register (budget 60% at the tile pin), and every tile output comes straight
-from a register (at the pin within 35%). The exceptions are ``tile_id`` and ``marker_period``,
-which are static, and ``scan_en``, ``test_mode`` and ``scan_in``, which are timed in shift.
+from a register (at the pin within 35%). The exceptions are ``tile_id``, which is static,
+``marker_period``, which changes only on a register write, and ``scan_en``, ``test_mode`` and
+``scan_in``, which are timed in shift.
 
 =======================  =====  =====  ========================================================
 port                     dir    width  content
@@ -63,7 +64,7 @@ port                     dir    width  content
 ``lane_locked``          out    2      lane locked
 ``lane_code``            out    8      logical lane code, lane 2t at bits 3:0
 ``word_written``         out    2      pulse with each deskew buffer write
-``marker_beat``          out    2      pulse with each good expected marker word written
+``marker_beat``          out    2      pulse with each expected marker word written
 ``dsk_release``          in     1      deskew released
 ``dsk_read``             in     1      common read enable
 ``dsk_data``             out    160    deskewed words, 4 cycles after ``dsk_read`` at the pin
@@ -93,7 +94,7 @@ port                     dir    width  content
 ``reg_rsp_valid``        out    1      response, all response bits 0 when not answering
 ``reg_rsp_error``        out    1      error
 ``reg_rsp_rdata``        out    32     read data
-``marker_period``        in     16     G, static configuration
+``marker_period``        in     16     G, from the top register
 ``bist_start``           in     1      one-cycle start pulse
 ``bist_done``            out    1      run done, held until the next run
 ``bist_fail``            out    10     fail bit per macro position, held until the next run
@@ -162,7 +163,7 @@ bits     field
 51:48    status: 0 ok, 1 error
 47:40    address echo
 39:32    0
-31:0     read: the data read; write: the data written; error: 0
+31:0     read: the data read; write: bits 31:0 of the request; error: 0
 =======  ===========================================================================
 
 A reset status packet has type 9 and every other bit 0.
@@ -171,42 +172,50 @@ A reset status packet has type 9 and every other bit 0.
 Top registers
 =============
 
-Target 15, 32 bits. Bits not listed read as 0. A write to a read-only register or an unknown
-address gets an error status and changes nothing.
+Target 15, 32 bits. Bits not listed read as 0. A write to a read-only register, and a read or
+write of an unknown address, gets an error status and changes nothing.
 
 =======  =================  ======  ==========================================================
 address  name               access  content
 =======  =================  ======  ==========================================================
 0x00     ``ID``             RO      32'h51500001
 0x01     ``CONTROL``        RW      [0] capture_enable, reset 1
-0x02     ``MARKER_PERIOD``  RW      [15:0] G, reset 4096; a write below 16 gets an error
-                                    status and leaves the value unchanged
-0x03     ``IDLE_TIMEOUT``   RW      [15:0] cycles without a write before a handover, reset 64;
-                                    a write of 0 gets an error status
+0x02     ``MARKER_PERIOD``  RW      [15:0] G, reset 4096. A write whose bits 15:0 are below
+                                    16 gets an error status and changes nothing.
+0x03     ``IDLE_TIMEOUT``   RW      [15:0] cycles without a write before a handover, reset 64.
+                                    A write whose bits 15:0 are 0 gets an error status and
+                                    changes nothing.
 0x04     ``LOCK_STATUS``    RO      [15:0] lane locked, by physical lane; [16] released;
                                     [17] capture idle (capture not running, block pipeline
-                                    empty, every bank drained); [18] BIST running
-0x05     ``LANE_MAP_LOW``   RO      physical lane of logical lane L (0 to 7) at [4L+3:4L]
+                                    empty, every bank drained or discarded by a BIST start);
+                                    [18] BIST running
+0x05     ``LANE_MAP_LOW``   RO      physical lane of logical lane L (0 to 7) at [4L+3:4L],
+                                    0 until the first release after reset
 0x06     ``LANE_MAP_HIGH``  RO      physical lane of logical lane L (8 to 15) at
-                                    [4(L-8)+3:4(L-8)]
-0x07     ``BLOCK_COUNT``    RO      blocks written to banks, wrapping
-0x08     ``DROP_COUNT``     RW      blocks dropped, saturating; a write of any value clears it
+                                    [4(L-8)+3:4(L-8)], 0 until the first release after reset
+0x07     ``BLOCK_COUNT``    RO      blocks written to banks since reset, wrapping
+0x08     ``DROP_COUNT``     RW      blocks dropped since reset or the last clearing write,
+                                    saturating. A write of any value clears it. A block
+                                    dropped in the cycle in which the clearing write takes
+                                    effect is not counted.
 0x09     ``RESTART_COUNT``  RO      deskew restarts, saturating
 0x0A     ``BIST``           RW      write [0] = 1 starts a run (see below); read [0] done,
                                     [1] running, [2] any fail, [15:8] OR of each tile's 10
                                     fail bits, tile t at bit 8 + t
 =======  =================  ======  ==========================================================
 
-A write to ``MARKER_PERIOD`` takes effect at each lane's next hunt and at the next release. A
-write to ``BIST`` with bit 0 set is refused with an error status unless capture is idle. An
-accepted start stops capture until the run ends. A write with bit 0 clear is accepted and does
-nothing.
+A write that changes ``MARKER_PERIOD`` takes effect on every lane within the lock time, whether
+the lane is hunting or locked, and in the receive path at the next release. A write of the value
+already held changes nothing. A write to ``BIST`` with bit 0 set is refused with an error status
+unless capture is idle. An accepted start stops capture until the run ends. A write with bit 0
+clear is accepted and does nothing.
 
 
 Tile registers
 ==============
 
-Target t, 32 bits, all read-only. A write gets an error status with data 0.
+Target t, 32 bits, all read-only. A write, or a read of an address above 0x04, gets an error
+status with data 0.
 
 =======  ==============  ==========================================================================
 address  name            content
@@ -227,11 +236,11 @@ Reset at the ports
 ==================
 
 While the block is in reset, ``drain_valid``, ``status_valid``, ``bist_done`` and ``bist_fail``
-are 0 and every word on the credit channel is ignored. In the first cycle after the north band
-leaves reset, every port sends one reset status packet. From then on each port ignores credit
-returns and requests until its initial credit word arrives. That word loads the port's counter,
-which is 0 until then. The deskew is unreleased and every bank is empty, so the first entry
-after a reset carries sequence number 0 and the first-after-start flag.
+are 0 and every word on the credit channel is ignored. The reset status packet is at every north
+port for one cycle, from the fifth rising edge that samples ``rst_n`` high. From then on each
+port ignores credit returns and requests until its initial credit word arrives. That word loads
+the port's counter, which is 0 until then. The deskew is unreleased and every bank is empty, so
+the first entry after a reset carries sequence number 0 and the first-after-start flag.
 
 The reset must be held for at least 32 cycles, and the writer must answer a reset status packet
 with its initial credit word within 12 cycles at the north ports. Both are the specification's
@@ -251,7 +260,11 @@ two ports write one register in one cycle          both are served, one at a tim
 requests on several ports                          served round robin, lowest port first after
                                                    the one last served; the order between ports
                                                    is otherwise free
-a request on a port that has one outstanding       ignored, with no status packet
+a request on a port that has one outstanding       ignored, with no status packet. A request
+                                                   stays outstanding until its status packet is
+                                                   at the north port. The outcome of a second
+                                                   request that arrives in the 3 cycles before
+                                                   that packet is free.
 a tile that does not answer within 63 cycles       the request is answered with an error status
 a credit return or request before the port's       ignored
 initial credit word
@@ -283,6 +296,8 @@ a read and a write at one single-port macro        cannot happen: the handover t
                                                    bank's last write, and the bank fills again
                                                    only after its drained report; the SRAM
                                                    wrapper asserts it
-a write to ``MARKER_PERIOD`` while locked          taken at each lane's next hunt and at the
-                                                   next release
+a write that changes ``MARKER_PERIOD`` while       each locked lane drops its lock and locks again
+lanes are locked                                   with the new period. A released capture
+                                                   restarts once (counted in ``RESTART_COUNT``)
+                                                   and releases again once every lane has locked.
 =================================================  ==============================================

@@ -259,41 +259,47 @@ match, provided UM3 to UM5 are their complements. If no lane matches, the lane s
 Otherwise it enters LOCKED with offset o and code L. While hunting with fewer than 80 offsets
 per cycle, the base offset stays for 17G valid words (one marker period) and then advances by
 ``OFFSETS_PER_CYCLE`` modulo 80. While hunting, the lane follows the ``MARKER_PERIOD`` register.
-It takes G with its lock candidate and holds it while locked, so a write to the register while
-the lane is locked takes effect at the next hunt. A write shortly after reset, before any lane has
-found its first marker, therefore applies to every lane.
+It takes G with its lock candidate and holds it from then on. When the register holds a value
+different from the held one, the lane returns to HUNT and locks again with the new period. A
+write that changes the register therefore takes effect on every lane within the lock time,
+whether the lanes are hunting or locked, and a write of the value already held changes nothing.
 
 While locked, the lane counts valid words and expects a marker word every 17G words. The marker
 is good if its 48 common bits match at the locked offset (aligned word bits 0 to 23 and 32 to
 55). Three bad markers in a row are a lock loss and return the lane to HUNT. ``marker_beat`` is
-raised with the write of every good expected marker word. The word that first finds lock does
-not raise it, so the first flag comes one marker period after lock. ``bit_align`` takes the
+raised with the write of every expected marker word, good or bad. A bad marker counts only toward
+a lock loss and never makes the marker flags of a read beat differ, so a single bad marker
+neither restarts capture nor drops a block. The word that first finds lock does not raise
+``marker_beat``, and the first flag comes one marker period after lock. ``bit_align`` takes the
 aligned word as window[o+79:o].
 
 Deskew buffer
 -------------
 
 Each lane's deskew buffer is two ``fakeregfile_128x64`` holding word bits 79:0 and the marker
-flag at bit 80 (bits 81 to 127 are zero). While locked, every valid aligned word is written, one
-per cycle, and ``word_written`` pulses with each write. Until release the write address restarts
-at 0 on every marker word, so the buffer always holds the latest marker word and the words after
-it. Lanes that lock in different marker periods therefore meet at the same marker. After release
-writes continue modulo 128 without restart. The read address is 0 when ``dsk_release`` rises,
-and each cycle with ``dsk_read`` high reads the next address. The data appear at the tile pins
-``DSK_READ_LATENCY`` = 4 cycles after ``dsk_read`` is high at the pin (tile input register at
-edge 1, regfile read at edge 2, register beside the macro at edge 3, tile output register at
-edge 4).
+flag at bit 80 (bits 81 to 127 are zero). The flag is set on the word at every expected marker
+position of the locked lane, whether the marker there is good or bad. While locked, every valid
+aligned word is written, one per cycle, and ``word_written`` pulses with each write. Until
+release the write address restarts at 0 on every marker word, so the buffer always holds the
+latest marker word and the words after it. Lanes that lock in different marker periods therefore
+meet at the same marker. After release writes continue modulo 128 without restart. The read
+address is 0 when ``dsk_release`` rises, and each cycle with ``dsk_read`` high reads the next
+address. The data appear at the tile pins ``DSK_READ_LATENCY`` = 4 cycles after ``dsk_read`` is
+high at the pin (tile input register at edge 1, regfile read at edge 2, register beside the
+macro at edge 3, tile output register at edge 4).
 
 Release
 -------
 
 ``deskew_control`` keeps a fill counter per physical lane. Before release a lane's marker beat
 sets its fill to 1 and every other written word adds 1. It releases when capture runs, all 16
-lanes are locked, the lane codes form a permutation of 0 to 15, and all 16 lanes flag a marker
-beat within ``RELEASE_WINDOW`` = 128 cycles of the first flag. The window opens at the first
-flag. If it expires without all 16, every flag clears and the next flag opens a new window. At
-release the lane map is latched, with logical lane L read from the physical lane whose code is
-L.
+lanes are locked, the lane codes form a permutation of 0 to 15, the bank scheduler reports
+``banks_free``, and all 16 lanes flag a marker beat within ``RELEASE_WINDOW`` = 128 cycles of
+the first flag. ``banks_free`` holds while no bank is handed over and waiting for its drained
+report and no handover is due. After reset every bank is free, so it does not delay the first
+release. The window opens at the first flag. If it expires without all 16, every flag clears and
+the next flag opens a new window. At release the lane map is latched, with logical lane L read
+from the physical lane whose code is L.
 
 The window is derived as follows.
 
@@ -338,8 +344,8 @@ other reason, is caught by the overflow rule below rather than overwriting unrea
 Restart
 -------
 
-The deskew stops reading, drops the release, adds 1 to ``RESTART_COUNT`` and flags the next
-released entry as first after a start when any of the following occurs:
+While released, the deskew stops reading, drops the release, adds 1 to ``RESTART_COUNT`` and
+flags the next released entry as first after a start when any of the following occurs:
 
 * a lane loses lock,
 * the lane codes stop forming a permutation,
@@ -348,7 +354,10 @@ released entry as first after a start when any of the following occurs:
 * the marker flags of one read beat differ between lanes (misalignment),
 * ``capture_run`` falls.
 
-It releases again once every condition of the release rule holds.
+The beat whose marker flags differ and the beat after it are still passed to capture. The deskew
+releases again once every condition of the release rule holds. After a restart of any kind the
+release therefore waits until the banks handed over have drained, and then takes the next marker
+at which every lane flags.
 
 
 Receive path at the top
@@ -384,10 +393,13 @@ number.
 A filling bank is handed over when it reaches 256 entries, when it holds entries and has had no
 write for ``IDLE_TIMEOUT`` cycles, or, as a flush, when capture has stopped and the block
 pipeline is empty. The tile's other bank becomes the filling bank only once it has been reported
-drained. After reset both banks of a tile are free and bank 2t fills first. At line rate the
-eight filling banks take 256 x 8 / 4.237 = 483 cycles to fill, against 256 reads and the report
-latency to drain the partner bank, so about 220 cycles of credit stall pass before a block is
-dropped.
+drained. After reset both banks of a tile are free and bank 2t fills first. After reset and
+after a BIST run, the first block goes to tile 0. At line rate the eight filling banks take
+256 x 8 / 4.237 = 483 cycles to fill, against 256 reads and the report latency to drain the
+partner bank, so about 220 cycles of credit stall pass before a block is dropped. The release
+rule gives the same margin at the start after a restart. Each tile has both banks free at the
+release and can take blocks until its other bank has drained, and no block is dropped while
+drain credits hold.
 
 The handover (``handover_valid``, ``handover_bank``, ``handover_count``) goes to the tile on the
 block bus in the same cycle as the bank's last write slot, or later for an idle handover or a
@@ -445,8 +457,9 @@ Capture runs (``capture_run`` = 1) while ``CONTROL.capture_enable`` is 1, the sy
 ``bist_start`` pin is 0 and no BIST run is in progress. BIST runs only while capture is stopped.
 Each tile runs March C- (10N) on its 10 macros in parallel: up(w0); up(r0,w1); up(r1,w0);
 down(r0,w1); down(r1,w0); up(r0), with data all 0 or all 1 across the full width. A run takes
-10 x 256 = 2,560 cycles on the 256-word macros (the 128-word regfiles finish in 1,280), about
-2,600 cycles with start and collection. Each tile reports a fail bit per macro position.
+10 x 256 = 2,560 cycles on the 256-word macros (the 128-word regfiles finish in 1,280), and
+``bist_done`` rises at most 2,600 cycles after the start (the pin's rising edge, or the packet at
+the north port). Each tile reports a fail bit per macro position.
 
 ========  ================================
 position  macro
@@ -470,19 +483,19 @@ both from east-band registers.
 
 A packet start is a write of 1 to bit 0 of the ``BIST`` register. It is refused with an error
 status unless capture is idle, that is, capture is not running, the block pipeline is empty and
-every bank has been drained. A pin start is the rising edge of the synchronized ``bist_start``
-level. It stops capture, waits 24 cycles so that the blocks already past the scheduler have
-reached their banks, discards the bank contents (the scheduler returns to its reset state and the tiles cancel
-pending drain reads and clear their handover queues, keeping their credits), and then starts all
-tiles. Drain reads cancelled by a start have reached their macros before the first March write,
-because the tile starts the March one edge after it registers the start. Entries read before
-the start still leave the north ports, so the last drain entry can come up to 40 cycles after the
-pin's rising edge (3 for the synchronizer, 1 start register, 24 of wait, 2 to the tile's start
-register, 1 to cancel, and 4 from a read already issued to the north-band register, with 5 cycles
-of margin). No entry leaves later, and every entry that leaves is a complete captured entry.
-After a run, capture
-restarts, if ``capture_run`` is set, from empty banks and a fresh deskew release, and its first
-entry is flagged first after a start.
+every bank has been drained or discarded by a BIST start. A pin start is the rising edge of the
+synchronized ``bist_start`` level. It stops capture, waits 24 cycles so that the blocks already
+past the scheduler have reached their banks, discards the bank contents (the scheduler returns
+to its reset state and the tiles cancel pending drain reads and clear their handover queues,
+keeping their credits), and then starts all tiles. Drain reads cancelled by a start have reached
+their macros before the first March write, because the tile starts the March one edge after it
+registers the start. Entries read before the start still leave the north ports, so the last
+drain entry can come up to 40 cycles after the pin's rising edge (3 for the synchronizer, 1
+start register, 24 of wait, 2 to the tile's start register, 1 to cancel, and 4 from a read
+already issued to the north-band register, with 5 cycles of margin). No entry leaves later, and
+every entry that leaves is a complete captured entry. After a run, capture restarts, if
+``capture_run`` is set, from empty banks and a fresh deskew release, and its first entry is
+flagged first after a start.
 
 
 Reset
@@ -495,10 +508,11 @@ follows the pin by 4 edges on assertion and on release. Inside the tile, an inpu
 one tree register add 2 more edges.
 
 While in reset no port accepts a transfer, ``drain_valid`` and ``status_valid`` are 0, and every
-credit word is ignored. After reset the credit counters are 0, every port sends one reset status
-packet in the first cycle after the north band leaves reset and waits for its initial credit
-word, the deskew is unreleased and every bank is empty. A configuration request that was
-outstanding at the reset gets no response, the reset status packet taking its place.
+credit word is ignored. After reset the credit counters are 0, every port waits for its initial
+credit word, the deskew is unreleased and every bank is empty. The reset status packet is at
+every north port for one cycle, from the fifth rising edge that samples ``rst_n`` high. A
+configuration request that was outstanding at the reset gets no response, the reset status
+packet taking its place.
 
 The minimum reset length of 32 cycles is derived from what the reset must cover, one after the
 other.
@@ -818,6 +832,6 @@ these.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 9cd0fbe, the last that changed ``rtl/``. From then on an RTL change
+The RTL is frozen at commit 1da5ac9, the last that changed ``rtl/``. From then on an RTL change
 needs a reason from a report, a review or a failing test, and its commit names that reason. The
 test command measures coverage from the freeze on.
