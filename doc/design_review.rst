@@ -79,11 +79,13 @@ testbench, selected with ``+test=NAME``.
        runs on without it. Duplicate lane codes release with one logical lane unfed.
      - medium
      - The gearbox pattern is bounded and the depth derived from it. Any lock loss or
-       non-permutation stops reading, discards, flags and releases again. A new marker period
-       applies at the next hunt.
+       non-permutation stops reading, discards, flags and releases again. A register value that
+       differs from a lane's held marker period returns the lane to HUNT, so a new period takes
+       effect on a locked link too.
      - ``+test=skew`` (80 ns with the worst valid pattern), ``+test=overflow`` (idle cycles
-       bunched beyond the bound) and ``+test=lockloss`` (latest lane, duplicate codes, a marker
-       period written while locked, unused until a forced hunt and then used by every lane).
+       bunched beyond the bound), ``+test=lockloss`` (latest lane, duplicate codes, the held
+       period written while locked, a new period written while the lanes hunt) and
+       ``+test=late_period`` (a new period written after lanes locked with the reset value).
    * - R7
      - Lanes lock in different marker periods (at 10 offsets per cycle, or a hunt starting
        inside the skew window), so the release waits for an overwritten beat or releases lanes
@@ -180,6 +182,21 @@ testbench, selected with ``+test=NAME``.
      - Bank handover model; ``+test=credits`` (a second initial credit word loads the writer's
        free space) and ``+test=resets`` (a second reset while the initial credit word of the
        first is on its way, at the 12-cycle answer bound).
+   * - S6
+     - A single bad common marker on one lane cleared that lane's marker flag, so the read
+       beat's flags differed and capture restarted, losing a marker period of blocks.
+     - high
+     - The flag marks every expected marker position, good or bad. A bad marker counts only
+       toward the three in a row that lose lock.
+     - ``+test=marker_error`` (single bit errors in CM0 to CM5 of one lane at a time, and two
+       in a row); lane path unit bench (flag at bad marker positions).
+   * - S7
+     - A restart soon after a full bank's handover left both banks of every tile handed over,
+       and the next release dropped its first blocks while credits held.
+     - high
+     - The release waits until every bank is free of its drain, after any kind of restart.
+     - ``+test=quick_restart`` (capture stopped 0 to 40 cycles after a drain began and started
+       2 to 150 cycles later); deskew unit bench (release held while a bank drains).
    * - P1
      - The top grid (an M8 and M9 pair every 27.5 um, bumps every 55 um with VDD and VSS
        alternating) carries the tiles' 0.9 W through 6% of M9 for each net, at 0.4 ohm a
