@@ -43,7 +43,7 @@ blackbox="${EQUIV_BLACKBOX-$blackbox}"
 # the checker refuses paths through symbolic links, and build/ is one
 [ -e build ] || fail "no build folder"
 build_real="$(realpath build)"
-netlist="${netlist:-build/$level/scan.v}"
+netlist="${netlist:-build/$level/final_eco.v}"
 [ -s "$netlist" ] || fail "netlist $netlist is missing or empty"
 netlist="$(realpath "$netlist")"
 stages="$build_real/$level/synth/stages"
@@ -106,12 +106,12 @@ if grep -q '^stop' "$work/in/findings.txt"; then
 fi
 grep -Ev '^(wire|memory|module|file|box) ' "$work/in/findings.txt" | sed "s/^/equiv $level: reference finding: /"
 
-# netlist copy without the scan outputs
+# netlist copy without the scan outputs and without the cells that carry no logic
 copy_flags="--top $level --remove-port scan_out"
 if [ "$tiles" -gt 0 ]; then
     copy_flags="$copy_flags --tile-scan-in $tiles"
 fi
-python3 tools/equiv/netlist_copy.py "$netlist" "$work/in/net.v" $copy_flags \
+python3 tools/equiv/netlist_copy.py "$netlist" "$work/in/net.v" $copy_flags 2>&1 | sed "s/^/equiv $level: /" \
     || fail "the netlist copy could not be made"
 
 # job from the template

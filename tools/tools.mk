@@ -27,10 +27,11 @@ EQUIV_BUDGET_S ?= 900
 EQUIV_CMD = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) bash tools/equiv.sh
 
 # last stage of each level and the netlist that the stage writes
-EQUIV_STAGE_pcs_tile ?= scan
-EQUIV_STAGE_quenda_pcs ?= scan
+EQUIV_STAGE_pcs_tile ?= eco
+EQUIV_STAGE_quenda_pcs ?= eco
 EQUIV_NETLIST_scan := scan.v
 EQUIV_NETLIST_route := final.v
+EQUIV_NETLIST_eco := final_eco.v
 
 # the level's RTL list and black boxes come from the Makefile when the recipe runs
 .PHONY: equiv-pcs_tile equiv-quenda_pcs

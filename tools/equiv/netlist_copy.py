@@ -41,6 +41,14 @@ def main():
             sys.exit(f"no output declaration of {port} in {args.top}")
     body = header + rest
 
+    # fill, tap and decap cells have no logic and no timing view; one that is wired is refused
+    physical = re.compile(r"^[ \t]*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)[ \t]+(\S+)[ \t]*\(([^;]*)\);[ \t]*\n", re.M)
+    wired = [match.group(2) for match in physical.finditer(body) if match.group(3).strip()]
+    if wired:
+        sys.exit(f"{len(wired)} fill, tap or decap cells have pins wired (first: {wired[0]})")
+    body, removed = physical.subn("", body)
+    print(f"{removed} fill, tap and decap cells left out")
+
     # the stitched chains enter each tile through a lockup latch, where the reference wires
     # scan_in[4t+3:4t] straight in. The reference wiring goes back on these pins, which is
     # sound because the tile check proves that a tile ignores scan_in while scan_en is 0.
