@@ -214,7 +214,7 @@ clean:
 .PHONY: checks check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests check
 .PHONY: check-scan check-scan-shift-top
 checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-scan check-tests \
-	check-power-sources
+	check-power-sources check-router-drc
 
 check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 	scripts/check_floorplan.sh pcs_tile $(BUILD)/pcs_tile/scan.def
@@ -224,6 +224,14 @@ check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 .PHONY: check-power-sources
 check-power-sources: $(BUILD)/quenda_pcs/pdn.odb
 	python3 scripts/check_power_sources.py signoff/quenda_pcs.toml $(BUILD)/quenda_pcs/power_sources.toml
+
+# the router's violation reports of the route stage and of each ECO pass that routed, both
+# levels even when the first fails
+.PHONY: check-router-drc
+check-router-drc: $(BUILD)/pcs_tile/final_eco.odb $(BUILD)/quenda_pcs/final_eco.odb
+	@status=0; for level in $(LEVELS); do \
+		python3 scripts/check_router_drc.py $$level --build $(BUILD) || status=1; \
+	done; exit $$status
 
 # on the netlists of the layout, since repairs and the ECO's threshold swaps add SLVT cells
 check-slvt: $(BUILD)/pcs_tile/final_eco.odb $(BUILD)/quenda_pcs/final_eco.odb

@@ -6,6 +6,13 @@ if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
 
+# one line for each routing pass of the stage, routed or skipped, which the router DRC check reads
+set route_record [open $build/eco_routes.txt w]
+proc record_route {state report} {
+    puts $::route_record "$state [file tail $report]"
+    flush $::route_record
+}
+
 # parasitics of each corner from the sign-off extraction when its SPEF files are given
 # (ECO_SPEF_DIR with slow.spef, typical.spef and fast.spef), else from the routing stage's
 # extraction of this database. extracting here would drop the router's patches before the save
@@ -23,11 +30,15 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     puts "eco: setup and hold are met, nothing to change"
+    record_route skipped $build/eco_drc.rpt
 } elseif {[llength [info procs eco_repair]]} {
     # the flow's hooks may bring a routed repair of the router's own: repair on the extracted
-    # wires, incremental routing and extraction, a round taken back when it loses
+    # wires, incremental routing and extraction, a round taken back when it loses. it writes
+    # no violation report, so the router passes once more over its wires and writes one
     set_routing_layers -signal M2-M6 -clock M4-M6
     eco_repair
+    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+    record_route routed $build/eco_drc.rpt
     global_connect
     check_placement -verbose
 } else {
@@ -51,6 +62,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     global_route -end_incremental
 
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+    record_route routed $build/eco_drc.rpt
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -59,6 +71,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 }
 
 # written either way, so that the stages after it read one name
+close $route_record
 save_stage final_eco
 write_verilog $build/final_eco.v
 if {[catch {extract_for_timing $build/final_eco.spef} message]} {

@@ -6,6 +6,13 @@ if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
 
+# one line for each routing pass of the stage, routed or skipped, which the router DRC check reads
+set route_record [open $build/eco_routes.txt w]
+proc record_route {state report} {
+    puts $::route_record "$state [file tail $report]"
+    flush $::route_record
+}
+
 # parasitics of each corner from the sign-off extraction when its SPEF files are given
 # (ECO_SPEF_DIR with slow.spef, typical.spef and fast.spef), else from the routing stage's
 # extraction of this database. extracting here would drop the router's patches before the save
@@ -100,10 +107,13 @@ if {[regexp {VIOLATED} $violators]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build/eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    record_route routed $build/eco_slew_drc.rpt
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     global_connect
     # no extraction here, which would drop the router's patches: the repair below extracts
     # the changed wires itself
+} else {
+    record_route skipped $build/eco_slew_drc.rpt
 }
 
 # sign-off's extraction and the router's read the credit ends differently: on the layout of
@@ -124,15 +134,20 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     puts "eco: setup and hold are met, nothing to change"
+    record_route skipped $build/eco_drc.rpt
 } elseif {[llength [info procs eco_repair]]} {
     # the flow's hooks may bring a routed repair of the router's own: repair on the extracted
     # wires, incremental routing and extraction, a round taken back when it loses
     # a setup margin of 3 ps: this session times the three corners together, and its port
     # budgets hang on the register nearest the mean arrival over all three, where sign-off
     # times one corner a session. on the layout with the slew splits, the drain outputs met
-    # setup here (+5.5 ps worst) and missed by 0.9 ps in flat timing, one corner a session
+    # setup here (+5.5 ps worst) and missed by 0.9 ps in flat timing, one corner a session.
+    # the repair writes no violation report, so the router passes once more over its wires
+    # and writes one
     set_routing_layers -signal M2-M7 -clock M4-M7
     eco_repair -setup_margin 3
+    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    record_route routed $build/eco_drc.rpt
     global_connect
     check_placement -verbose
 } else {
@@ -156,6 +171,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     global_route -end_incremental
 
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    record_route routed $build/eco_drc.rpt
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -203,6 +219,7 @@ if {$hold_slack < 1.5} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build/eco_hold_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    record_route routed $build/eco_hold_drc.rpt
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     global_connect
     check_placement -verbose
@@ -210,6 +227,7 @@ if {$hold_slack < 1.5} {
     open_extract $build/eco_open.def $build/eco_open.spef
 } else {
     puts "eco: hold on OpenROAD's extraction is [format %.1f $hold_slack] ps away from the credit ends, nothing to change"
+    record_route skipped $build/eco_hold_drc.rpt
 }
 
 read_sdc $::env(FLOW_SDC)
@@ -286,16 +304,19 @@ if {[dict size $slow]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build/eco_slew2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    record_route routed $build/eco_slew2_drc.rpt
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     global_connect
     check_placement -verbose
 } else {
     puts "eco: no net over the slew limit in OpenROAD's reading"
+    record_route skipped $build/eco_slew2_drc.rpt
 }
 file delete $build/eco_slew.def
 
 # written either way, so that the stages after it read one name. the stage's SPEF is
 # OpenROAD's extraction of the final DEF, as sign-off's
+close $route_record
 save_stage final_eco
 write_verilog $build/final_eco.v
 open_extract $build/final_eco.def $build/final_eco.spef

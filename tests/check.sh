@@ -93,6 +93,11 @@ step check_drain_latency make check-drain-latency
 step check_reset_x make check-reset-x
 step check_scan make check-scan
 step check_power_sources make check-power-sources
+# the router's own reports of every routing pass; the tile's known markers stand in signoff/pending,
+# so its check runs against no list and counts as open while they stay
+listed_step router_drc_pcs_tile check_router_drc_pcs_tile \
+    python3 scripts/check_router_drc.py pcs_tile --pending /dev/null
+step check_router_drc_quenda_pcs python3 scripts/check_router_drc.py quenda_pcs
 step check_bist_netlist make check-bist-netlist
 listed_step flat_timing check_flat_timing make check-flat-timing PNR_THREADS=4
 step check_tests make check-tests

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # usage: tests/cases/equiv_one_gate.sh [LEVEL]
-# the equivalence check must find the tile's stitched netlist with one AND gate made an OR
+# the equivalence check must find the tile's last netlist with one AND gate made an OR
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 level="${1:-pcs_tile}"
-source_netlist="build/$level/scan.v"
-work="build/equiv/case_one_gate_$level"
+source_netlist="build/$level/final_eco.v"
+work="${EQUIV_CASE_WORK:-build/equiv/case_one_gate_$level}"
 [ -s "$source_netlist" ] || { echo "equiv_one_gate: FAIL: $source_netlist is missing"; exit 1; }
 
 # first two-input AND of the netlist becomes an OR, pins unchanged

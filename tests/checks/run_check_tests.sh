@@ -111,5 +111,34 @@ run_case power_sources_moved fail 'FAIL VDD: 2 committed, 2 built, 1 missing' \
 run_case power_sources_none fail 'has no sources' \
   python3 scripts/check_power_sources.py "$cases/power_sources_none.toml" "$cases/power_sources_built.toml"
 
+# router DRC: a level folder with the route stage's report and the ECO stage's record, read
+# against a pending list of its own
+router_drc() {
+  name=$1
+  report=$2
+  record=$3
+  pending=$4
+  folder=$cases/$name
+  rm -rf "$folder"
+  mkdir -p "$folder/pcs_tile"
+  [ -n "$report" ] && cp "$report" "$folder/pcs_tile/route_drc.rpt"
+  printf "$record" > "$folder/pcs_tile/eco_routes.txt"
+  printf "$pending" > "$folder/pending"
+  python3 scripts/check_router_drc.py pcs_tile --build "$folder" --pending "$folder/pending"
+}
+empty_report=$cases/router_drc_empty.rpt
+: > "$empty_report"
+run_case router_drc_clean pass '' router_drc router_drc_clean "$empty_report" 'skipped eco_drc.rpt\n' ''
+run_case router_drc_one_violation fail 'FAIL check_router_drc pcs_tile: 1 violations in 1 reports' \
+  router_drc router_drc_one_violation tests/cases/router_drc_one_violation.rpt 'skipped eco_drc.rpt\n' ''
+run_case router_drc_listed pass '' router_drc router_drc_listed tests/cases/router_drc_one_violation.rpt \
+  'skipped eco_drc.rpt\n' 'router_drc_pcs_tile  memory obstructions\n'
+run_case router_drc_unparsable fail 'line 3 not understood' \
+  router_drc router_drc_unparsable tests/cases/router_drc_unparsable.rpt 'skipped eco_drc.rpt\n' ''
+run_case router_drc_missing fail 'eco_drc.rpt is missing, and its pass ran' \
+  router_drc router_drc_missing "$empty_report" 'routed eco_drc.rpt\n' ''
+run_case router_drc_no_record fail 'does not say whether the pass of eco_drc.rpt ran' \
+  router_drc router_drc_no_record "$empty_report" '' ''
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -63,7 +63,8 @@ Closed: the specification (doc/specification.rst), the interface reference
 two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self-checking top
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
-abstract and per-corner timing views); equivalence of the stitched netlists with the RTL; the
+abstract and per-corner timing views); equivalence of each level's last netlist, after the ECO
+stage, with the RTL; the
 tile's whole sign-off run; the top's setup and hold in every mode and its electrical limits
 on the layout of d8a7828, its power and static IR drop on the layout of e1c85e7, which
 differs from d8a7828 in one buffer of the scan enable tree (sign-off, runs/m7_straps.rst); its
@@ -126,6 +127,7 @@ runs/.
 | `make views` | the tile's abstract and its timing views, one corner a session |
 | `make check-flat-timing` | the chip timed flat, every mode, setup at SS and hold at SS and FF |
 | `make check-bist-netlist` | BIST through configuration packets on the routed netlists |
+| `make check-router-drc` | the router's violation reports of both levels, from the route stage and each ECO pass that routed, against signoff/pending |
 | `make units` | the unit benches in tests/units |
 | `make checks` | the own checks in scripts/ and their bad-input tests |
 | `make model` | the Murphi models (needs the Debian package rumur) |
