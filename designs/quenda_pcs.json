@@ -73,10 +73,7 @@
       "+test=resets",
       "+test=flush",
       "+test=overflow",
-      "+test=model_vectors",
-      "+test=marker_error",
-      "+test=quick_restart",
-      "+test=late_period"
+      "+test=model_vectors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -632,6 +632,9 @@ module quenda_tb;
     stop_and_drain();
     check_counts();
     check_capture(0);
+
+    check_marker_errors();
+    check_late_period(early);
   endtask
 
   task automatic run_lockloss();
@@ -1574,6 +1577,8 @@ module quenda_tb;
     if (board.data_x8_entries == 0)
       report_error("no data block with bits 0 and 8 set seen");
     note($sformatf("%0d data blocks with x[0] and x[8] set checked", board.data_x8_entries));
+
+    check_quick_restarts();
   endtask
 
   task automatic run_overflow();
@@ -1708,14 +1713,19 @@ module quenda_tb;
   // Single line bit errors in the common marker bits of one lane at a time, and two bad markers
   // in a row on one lane. Each counts only toward a lock loss, so capture runs on without a
   // restart or a gap.
-  task automatic run_marker_error();
+  task automatic check_marker_errors();
     longint release_cycle;
     logic [31:0] value;
+    logic [31:0] restarts;
+    logic [31:0] drops;
+    int starts;
 
-    line.randomize_lanes(118);
-    start_up(40);
+    starts = board.first_entries;
+    write_register(15, REG_CONTROL, 32'h1);
     wait_release(2500, release_cycle);
     wait_cycles(400);
+    read_register(15, REG_RESTART_COUNT, restarts);
+    read_register(15, REG_DROP_COUNT, drops);
     for (int round = 0; round < 8; round++) begin
       int lane;
       int position;
@@ -1730,29 +1740,28 @@ module quenda_tb;
       while (line.flip_count[lane] > 0)
         @(tick);
       wait_cycles(200 + line.random_below(300));
-      expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, 32'h0,
+      expect_register(15, REG_RESTART_COUNT, 32'hFFFF_FFFF, restarts,
                       $sformatf("restart after a bit error in a marker of lane %0d", lane));
       expect_register(15, REG_LOCK_STATUS, 32'h1FFFF, 32'h1FFFF,
                       $sformatf("lock after a bit error in a marker of lane %0d", lane));
     end
-    read_register(15, REG_DROP_COUNT, value);
-    if (value != 0)
-      report_error($sformatf("DROP_COUNT %0d after marker bit errors", value));
+    expect_register(15, REG_DROP_COUNT, 32'hFFFF_FFFF, drops, "drops after marker bit errors");
     stop_and_drain();
     check_counts();
     check_capture(0);
-    if (board.first_entries != 1)
-      report_error($sformatf("%0d starts of capture, expected one", board.first_entries));
+    if (board.first_entries != starts + 1)
+      report_error($sformatf("%0d starts of capture with marker bit errors, expected one",
+                             board.first_entries - starts));
   endtask
 
   // Capture stops 0 to 40 cycles after a full bank's handover and starts again 2 to 150 cycles
-  // later, while the full bank drains. With credits to spare, no block is dropped.
-  task automatic run_quick_restart();
+  // later, while the full bank drains. With initial credits of 4,096, no block is dropped.
+  task automatic check_quick_restarts();
     longint release_cycle;
     logic [31:0] value;
     int gaps [6] = '{2, 150, 40, 96, 10, 70};
 
-    line.randomize_lanes(40);
+    assert_reset(0.2);
     for (int port = 0; port < TILES; port++)
       writer[port].capacity = 4096;
     start_up(40);
@@ -1775,12 +1784,12 @@ module quenda_tb;
       wait_release(2000, release_cycle);
       read_register(15, REG_DROP_COUNT, value);
       if (value != 0)
-        report_error($sformatf("DROP_COUNT %0d after restart %0d", value, round));
+        report_error($sformatf("DROP_COUNT %0d after quick restart %0d", value, round));
     end
     wait_cycles(400);
     read_register(15, REG_DROP_COUNT, value);
     if (value != 0)
-      report_error($sformatf("DROP_COUNT %0d with credits to spare", value));
+      report_error($sformatf("DROP_COUNT %0d after quick restarts with credits to spare", value));
     stop_and_drain();
     check_counts();
     check_capture(0);
@@ -1790,7 +1799,7 @@ module quenda_tb;
   // host writes MARKER_PERIOD. The line's period of 16 divides 4096, so those lanes see a good
   // marker at every check. The write returns them to HUNT, and capture starts within the lock
   // time and one release.
-  task automatic run_late_period();
+  task automatic check_late_period(int early);
     longint release_cycle;
     longint written;
     logic [31:0] value;
@@ -1798,12 +1807,12 @@ module quenda_tb;
     longint marker_seen;
 
     // written as soon as the first lanes show locked
-    line.randomize_lanes(118);
+    assert_reset(0.2);
     wait_cycles(40);
     release_reset(0.3);
     wait_reset_status();
     value = '0;
-    while (value[15:0] == 0 && cycle < 3000)
+    while (value[15:0] == 0 && cycle < cycle_limit - 8000)
       read_register(15, REG_LOCK_STATUS, value);
     write_register(15, REG_MARKER_PERIOD, 32'd16);
     written = cycle;
@@ -1820,16 +1829,16 @@ module quenda_tb;
     check_counts();
     check_capture(0);
 
-    // reset between the early lanes' marker and the late ones', written once every lane is locked
+    // reset between the early lane's marker and the others', written once every lane is locked
     assert_reset(0.2);
-    marker_seen = line.markers_sent[3];
-    while (line.markers_sent[3] == marker_seen)
+    marker_seen = line.markers_sent[early];
+    while (line.markers_sent[early] == marker_seen)
       @(tick);
     wait_cycles(45);
     release_reset(0.3);
     wait_reset_status();
     value = '0;
-    while (value[15:0] != 16'hFFFF && cycle < 20000)
+    while (value[15:0] != 16'hFFFF && cycle < cycle_limit - 6000)
       read_register(15, REG_LOCK_STATUS, value);
     write_register(15, REG_MARKER_PERIOD, 32'd16);
     written = cycle;
@@ -1914,9 +1923,6 @@ module quenda_tb;
       "flush": run_flush();
       "overflow": run_overflow();
       "model_vectors": run_model_vectors();
-      "marker_error": run_marker_error();
-      "quick_restart": run_quick_restart();
-      "late_period": run_late_period();
       default: report_error($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -52,12 +52,8 @@ run_bench quenda_tb tb/quenda_tb.f <<'RUNS'
 +test=flush
 +test=overflow
 +test=model_vectors
-+test=marker_error
-+test=marker_error +seed=2
-+test=quick_restart
-+test=quick_restart +seed=2
-+test=late_period
-+test=late_period +seed=2
++test=skew +seed=2
++test=flush +seed=2
 RUNS
 
 run_bench pcs_tile_tb tb/tile/pcs_tile_tb.f <<'RUNS'
