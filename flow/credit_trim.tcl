@@ -22,12 +22,13 @@ set credit_margin 1.5
 # that the swaps could not split with 1.5 ps on each side
 set credit_floors {1.0 0.5}
 
-# the five sessions, CREDIT_JOBS of them at a time (two by default: each holds some 6 GB, and
-# five beside this session and the tile's sign-off run overran the 47 GB machine); one that
-# fails stops the stage
+# the five sessions, CREDIT_JOBS of them at a time (three by default, in two waves: each holds
+# some 5 GB, and five beside this session and the tile's sign-off run overran the 47 GB
+# machine); one that fails stops the stage. the sessions are independent, so their number at a
+# time changes no figure
 proc credit_time {def spef swaps tag} {
     global build credit_sessions credit_dir
-    set jobs [expr {[info exists ::env(CREDIT_JOBS)] ? $::env(CREDIT_JOBS) : 2}]
+    set jobs [expr {[info exists ::env(CREDIT_JOBS)] ? $::env(CREDIT_JOBS) : 3}]
     set script "fail=0\nrunning=0\n"
     set tables {}
     foreach {corner mode} $credit_sessions {
