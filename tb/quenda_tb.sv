@@ -1843,6 +1843,9 @@ module quenda_tb;
     write_register(15, REG_MARKER_PERIOD, 32'd16);
     written = cycle;
     note($sformatf("MARKER_PERIOD 16 written at lock status %h", value));
+    // every lane held 4096, so every lane hunts again at once, long before the next marker
+    expect_register(15, REG_LOCK_STATUS, 32'h0000_FFFF, 32'h0,
+                    "lanes back in HUNT after MARKER_PERIOD 16 is written while locked");
     wait_release(1200, release_cycle);
     if (release_cycle >= 0)
       note($sformatf("released %0d cycles after the write", release_cycle - written));
