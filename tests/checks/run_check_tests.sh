@@ -128,15 +128,15 @@ router_drc() {
 }
 empty_report=$cases/router_drc_empty.rpt
 : > "$empty_report"
-run_case router_drc_clean pass '' router_drc router_drc_clean "$empty_report" 'skipped eco_drc.rpt\n' ''
+run_case router_drc_clean pass '' router_drc router_drc_clean "$empty_report" 'skipped eco_drc.rpt\nskipped eco_clock_drc.rpt\n' ''
 run_case router_drc_one_violation fail 'FAIL check_router_drc pcs_tile: 1 violations in 1 reports' \
-  router_drc router_drc_one_violation tests/cases/router_drc_one_violation.rpt 'skipped eco_drc.rpt\n' ''
+  router_drc router_drc_one_violation tests/cases/router_drc_one_violation.rpt 'skipped eco_drc.rpt\nskipped eco_clock_drc.rpt\n' ''
 run_case router_drc_listed pass '' router_drc router_drc_listed tests/cases/router_drc_one_violation.rpt \
-  'skipped eco_drc.rpt\n' 'router_drc_pcs_tile  memory obstructions\n'
+  'skipped eco_drc.rpt\nskipped eco_clock_drc.rpt\n' 'router_drc_pcs_tile  memory obstructions\n'
 run_case router_drc_unparsable fail 'line 3 not understood' \
-  router_drc router_drc_unparsable tests/cases/router_drc_unparsable.rpt 'skipped eco_drc.rpt\n' ''
+  router_drc router_drc_unparsable tests/cases/router_drc_unparsable.rpt 'skipped eco_drc.rpt\nskipped eco_clock_drc.rpt\n' ''
 run_case router_drc_missing fail 'eco_drc.rpt is missing, and its pass ran' \
-  router_drc router_drc_missing "$empty_report" 'routed eco_drc.rpt\n' ''
+  router_drc router_drc_missing "$empty_report" 'routed eco_drc.rpt\nskipped eco_clock_drc.rpt\n' ''
 run_case router_drc_no_record fail 'does not say whether the pass of eco_drc.rpt ran' \
   router_drc router_drc_no_record "$empty_report" '' ''
 
