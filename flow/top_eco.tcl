@@ -284,6 +284,69 @@ proc slew_pins {def spef} {
     }
     return $loads
 }
+# a net driven by a tile pin gets its buffer just outside the tile, toward its loads: on the
+# layout of b7fbb5f the tiles' output cells drove 80 to 100 um of wire to spine registers at
+# 342 to 422 ps, along the tile's edge, where no point half way lay off the tiles. nets it
+# places are taken off split_left
+proc split_at_tiles {loads left buffer} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    set split 0
+    set still {}
+    foreach net_name $left {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+            lappend still $net_name
+            continue
+        }
+        set pin_names [dict get $loads $net_name]
+        lassign [$driver getAvgXY] ok dx dy
+        set dx [expr {$dx / $dbu}]
+        set dy [expr {$dy / $dbu}]
+        set lx 0.0
+        set ly 0.0
+        foreach name $pin_names {
+            lassign [[$block findITerm $name] getAvgXY] ok x y
+            set lx [expr {$lx + $x / $dbu / [llength $pin_names]}]
+            set ly [expr {$ly + $y / $dbu / [llength $pin_names]}]
+        }
+        set length [expr {hypot($lx - $dx, $ly - $dy)}]
+        set spot {}
+        for {set step 3.0} {$step < 0.5 * $length} {set step [expr {$step + 2.0}]} {
+            set x [expr {$dx + $step / $length * ($lx - $dx)}]
+            set y [expr {$dy + $step / $length * ($ly - $dy)}]
+            if {[off_macros $x $y]} {
+                set spot [list $x $y]
+                break
+            }
+        }
+        # a line that runs along the tile's edge: the corner of an L below or beside the pin
+        if {![llength $spot]} {
+            foreach corner [list [list $dx $ly] [list $lx $dy]] {
+                if {[off_macros {*}$corner]} {
+                    set spot $corner
+                    break
+                }
+            }
+        }
+        if {![llength $spot]} {
+            lappend still $net_name
+            continue
+        }
+        insert_buffer -buffer_cell $buffer -load_pins $pin_names -location $spot \
+            -buffer_name slew_split -net_name slew_split
+        incr split
+    }
+    set ::split_left $still
+    return $split
+}
+
 write_def $build/eco_slew.def
 set slow [slew_pins $build/eco_slew.def $build/eco_open.spef]
 if {[dict size $slow]} {
@@ -297,6 +360,7 @@ if {[dict size $slow]} {
     }
     global_route -start_incremental
     set split [split_loads $slow BUFx6f_ASAP7_75t_SL]
+    set split [expr {$split + [split_at_tiles $slow $::split_left BUFx6f_ASAP7_75t_SL]}]
     puts "eco: [dict size $slow] nets over the slew limit in OpenROAD's reading, $split split, [llength $::split_left] left: $::split_left"
     detailed_placement
     foreach inst $locked {
