@@ -290,3 +290,23 @@ stage did not produce that figure.
      - 0
      - 0
      - 173,444 (tiles included)
+   * - :doc:`marker_mends_relayout`
+     - 1da5ac9
+     - both
+     - relayout after the RTL mends; tile sign-off (clock slew fails), top ECO stopped in its credit rounds
+     - -5.5 (ECO's sessions, south lane_data)
+     - -
+     - -8.2 (credit ends at FF, 365 ends left)
+     - 10,665 (global route)
+     - 0
+     - -
+   * - :doc:`marker_mends_relayout`
+     - 9fbd7f5
+     - both
+     - tile clock leaves split (SIGNOFF PASS); top tree 408 ps, credit ends inside by swaps, slew splits at tile pins; sign-off slack, electrical, layout checks, power, IR; flat timing
+     - +1.6 (sign-off; flat -8.5)
+     - 0 (sign-off; flat -984)
+     - +1.6 (sign-off, FF; flat +1.5)
+     - 10,847 (global route)
+     - 0
+     - 174,582 (tiles included)
