@@ -303,7 +303,7 @@ stage did not produce that figure.
    * - :doc:`marker_mends_relayout`
      - 9fbd7f5
      - both
-     - tile clock leaves split (SIGNOFF PASS); top tree 408 ps, credit ends inside by swaps, slew splits at tile pins; sign-off slack, electrical, layout checks, power, IR; flat timing
+     - tile clock leaves split (SIGNOFF PASS); top tree 408 ps, credit ends inside by swaps, slew splits at tile pins; sign-off slack, electrical, six layout checks, power, IR; flat timing
      - +1.6 (sign-off; flat -8.5)
      - 0 (sign-off; flat -984)
      - +1.6 (sign-off, FF; flat +1.5)

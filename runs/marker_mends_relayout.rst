@@ -164,9 +164,17 @@ On the final layout, in parts, beside one another (``-j 4``, ``-j 2`` and ``-j 4
   PASS  grid         7 of 7 items passed, 1695 s
 
 The run of the layout checks was killed for memory after grid (its Python process held 14 GB,
-beside the slack run and flat timing). Its other checks (LVS, macros, RTL, clocks, constraints,
-exceptions, parasitics and corners) were started again alone and had not ended when this
-record was written.
+beside the slack run and flat timing). Its other checks were started again alone::
+
+  PASS  lvs          7 of 7 items passed, 2242 s
+          note: traced to their pins, and not checked inside: pcs_tile
+
+Its macro, RTL, clock, constraint, exception, parasitic and corner checks had not ended when
+this record was written.
+
+Beside these, the test command's other sign-off steps were run on the build: the early runs
+of both levels on their placed DEF (5 checks each, all pass), the unit benches (all pass) and
+the equivalence check's one-gate case, which fails as it must.
 
 The IR items of the report read 1.342% (9.39 mV) on VDD at a clock buffer in the channel
 between tiles 1 and 3 and 1.328% (9.3 mV) on VSS at tile 5's supply node, against 1.4%.

@@ -65,9 +65,9 @@ testbench and the tile testbench; the whole flow of both levels to GDS (synthesi
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of each level's last netlist, after the ECO
 stage, with the RTL; the tile's whole sign-off run; on the layout of 9fbd7f5 the top's setup
-and hold in every mode, its power and static IR drop, and its size, structure, equivalence, placement, crossing and grid checks (sign-off,
-runs/marker_mends_relayout.rst; its LVS, macro, RTL, clock, constraint, exception, parasitic
-and corner checks were not finished on this layout); the routed BIST simulation; the own checks listed in the table
+and hold in every mode, its power and static IR drop, and its size, structure, equivalence, placement, crossing, grid and LVS checks (sign-off,
+runs/marker_mends_relayout.rst; its macro, RTL, clock, constraint, exception, parasitic and
+corner checks were not finished on this layout); the routed BIST simulation; the own checks listed in the table
 but flat timing.
 
 Open, with a row in signoff/pending where sign-off or an own check fails:
