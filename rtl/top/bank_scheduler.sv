@@ -98,9 +98,13 @@ module bank_scheduler
   logic [TILES-1:0]   handover_flag;
   logic [TILES-1:0]   pointer;
 
-  // eligibility: the filling bank is free of its last drain and no idle or flush handover is due;
-  // kept as a register of its own, from the next state, to take the bank select off the loop
+  // eligibility: the bank that takes the tile's next write is free of its last drain; in the
+  // cycle of an idle or flush handover that is the other bank. Kept as a register of its own,
+  // from the next state, to take the bank select off the loop
   logic [TILES-1:0] eligible;
+  logic [TILES-1:0] write_bank;
+
+  assign write_bank = current_bank ^ handover_flag;
 
   // rank of each tile among the eligible ones, counted from the pointer
   logic [TILES*3-1:0] tile_rank;
@@ -136,13 +140,15 @@ module bank_scheduler
     assign last_used[i] = tile_write[i] && (tile_rank[3*i +: 3] == used_total - 3'd1);
   end
 
-  // handovers: full in the cycle of the last write, idle and flush from the flag
+  // handovers: full in the cycle of the last write, idle and flush from the flag; a write in the
+  // flag's cycle goes to the other bank, so it never fills the bank being handed over
   logic [TILES-1:0] full_handover;
   logic [TILES-1:0] handover;
   logic [TILES-1:0] idle_near;
 
   for (genvar i = 0; i < TILES; i++) begin : g_handover
-    assign full_handover[i] = tile_write[i] && (fill_count[9*i +: 9] == 9'(BANK_DEPTH - 1));
+    assign full_handover[i] = tile_write[i] && !handover_flag[i]
+                              && (fill_count[9*i +: 9] == 9'(BANK_DEPTH - 1));
     assign handover[i] = full_handover[i] || handover_flag[i];
     assign idle_near[i] = (idle_count[16*i +: 16] >= (idle_timeout - 16'd1));
   end
@@ -160,8 +166,10 @@ module bank_scheduler
     assign drained_other = drained_valid[i] && (drained_bank[i] != current_bank[i]);
     assign current_free_next[i] = !bank_busy[2*i + current_bank[i]] || drained_current;
     assign other_free_next[i] = !bank_busy[2*i + !current_bank[i]] || drained_other;
+    // an idle or flush handover is flagged only while the other bank is free, so the tile
+    // keeps a bank to fill and stays in the round robin through the handover
     assign flag_next[i] = !handover[i] && !tile_write[i] && (fill_count[9*i +: 9] != 9'd0)
-                          && (idle_near[i] || pipeline_empty);
+                          && (idle_near[i] || pipeline_empty) && other_free_next[i];
   end
 
   // clear is held through a BIST run, so no block or handover leaves and every bank restarts empty
@@ -177,7 +185,7 @@ module bank_scheduler
     end else begin
       handover_flag <= flag_next;
       for (int i = 0; i < TILES; i++) begin
-        eligible[i] <= handover[i] ? other_free_next[i] : (current_free_next[i] && !flag_next[i]);
+        eligible[i] <= handover[i] ? other_free_next[i] : current_free_next[i];
       end
 
       if (used_total != 3'd0) begin
@@ -192,7 +200,7 @@ module bank_scheduler
         if (handover[i]) begin
           bank_busy[2*i + current_bank[i]] <= 1'b1;
           current_bank[i] <= !current_bank[i];
-          fill_count[9*i +: 9] <= '0;
+          fill_count[9*i +: 9] <= 9'(handover_flag[i] && tile_write[i]);
         end else if (tile_write[i]) begin
           fill_count[9*i +: 9] <= fill_count[9*i +: 9] + 9'd1;
         end
@@ -207,11 +215,13 @@ module bank_scheduler
     end
   end
 
-  // the eligible register matches the bank state it stands for
+  // the eligible register matches the bank that takes the tile's write, and a tile with an idle
+  // or flush handover flagged stays eligible
   always_ff @(posedge clk) begin
     if (rst_n && !clear) begin
       for (int i = 0; i < TILES; i++) begin
-        assert (eligible[i] == (!bank_busy[2*i + current_bank[i]] && !handover_flag[i]));
+        assert (eligible[i] == !bank_busy[2*i + write_bank[i]]);
+        assert (!handover_flag[i] || eligible[i]);
       end
     end
   end
@@ -226,7 +236,7 @@ module bank_scheduler
       slot_bank[4*k +: 4] = '0;
       for (int i = 0; i < TILES; i++) begin
         if (eligible[i] && (tile_rank[3*i +: 3] == in_rank[3*k +: 3])) begin
-          slot_bank[4*k +: 4] = slot_bank[4*k +: 4] | {3'(i), current_bank[i]};
+          slot_bank[4*k +: 4] = slot_bank[4*k +: 4] | {3'(i), write_bank[i]};
         end
       end
     end
