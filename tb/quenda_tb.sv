@@ -491,6 +491,9 @@ module quenda_tb;
     $display("FIGURE blocks_per_kcycle %0d", rate);
     $display("FIGURE blocks_dropped %0d", drops);
     $display("FIGURE cycles %0d", cycle);
+
+    // within the workload run, since the specification's limits allow 12 bench runs
+    check_short_idle_timeouts();
   endtask
 
   task automatic run_offsets();
@@ -1857,6 +1860,36 @@ module quenda_tb;
                     "lock after the second write of MARKER_PERIOD 16");
     stop_and_drain();
     check_counts();
+    check_capture(0);
+  endtask
+
+  // Every lane at line rate with initial credits of 4,096, and IDLE_TIMEOUT at 4 from before the
+  // release, then 3, 2 and 1. Idle handovers then come in the ordinary gaps of the line (marker
+  // groups, parity beats, gearbox gaps), several tiles at once. No block is dropped.
+  task automatic check_short_idle_timeouts();
+    longint release_cycle;
+    logic [31:0] value;
+    int timeouts [4] = '{4, 3, 2, 1};
+
+    assert_reset(0.2);
+    for (int port = 0; port < TILES; port++)
+      writer[port].capacity = 4096;
+    start_up(40);
+    write_register(15, REG_IDLE_TIMEOUT, 32'd4);
+    wait_release(1500, release_cycle);
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0)
+        write_register(15, REG_IDLE_TIMEOUT, 32'(timeouts[round]));
+      wait_cycles(800);
+      read_register(15, REG_DROP_COUNT, value);
+      note($sformatf("DROP_COUNT %0d after 800 cycles at IDLE_TIMEOUT %0d", value, timeouts[round]));
+      if (value != 0)
+        report_error($sformatf("DROP_COUNT %0d at line rate with IDLE_TIMEOUT %0d and credits to spare",
+                               value, timeouts[round]));
+    end
+    stop_and_drain();
+    check_counts();
+    check_credits();
     check_capture(0);
   endtask
 
