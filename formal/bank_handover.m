@@ -64,6 +64,7 @@ var
   sched_state: array [bank_t] of scheduler_bank_t;
   sched_count: count_t;
   sched_filling: 0..2;
+  sched_flag: boolean;
   sched_generation: array [bank_t] of generation_t;
 
   -- block bus and drained report
@@ -252,6 +253,20 @@ begin
   return true;
 end;
 
+-- the bank that takes the tile's next write, the other one while a handover is flagged
+function write_bank(): bank_t;
+begin
+  if sched_flag then
+    return 1 - sched_filling;
+  end;
+  return sched_filling;
+end;
+
+function eligible(): boolean;
+begin
+  return sched_filling != 2 & sched_state[write_bank()] != SCHED_HANDED;
+end;
+
 -- reset of the block; the block bus and the drained report are wires inside the block and are
 -- lost, while drain entries and status packets past the port, and credit words on their way
 -- in, survive
@@ -267,6 +282,7 @@ begin
   end;
   sched_count := 0;
   sched_filling := 0;
+  sched_flag := false;
 
   for i := 0 to BUS_SIZE - 1 do
     undefine bus[i];
@@ -335,7 +351,7 @@ end;
 -- scheduler
 
 rule "block placed in the filling bank"
-  sched_filling != 2 & sched_count < DEPTH
+  !sched_flag & eligible() & sched_count < DEPTH
 ==>
 begin
   send_bus(BUS_WRITE, sched_filling, 0, sched_generation[sched_filling]);
@@ -345,12 +361,27 @@ begin
   end;
 end;
 
--- idle timeout and the flush both hand over a bank that holds entries
+-- the idle timeout and the flush flag a bank that holds entries, only while the other bank is free
+rule "idle or flush handover flagged"
+  !sched_flag & sched_filling != 2 & sched_count > 0 & sched_state[1 - sched_filling] = SCHED_FREE
+==>
+begin
+  sched_flag := true;
+end;
+
+-- the flag's cycle hands the bank over, and a block in that cycle starts the other bank
+ruleset with_block: boolean do
 rule "idle or flush handover"
-  sched_filling != 2 & sched_count > 0
+  sched_flag & (!with_block | eligible())
 ==>
 begin
   hand_over(sched_filling);
+  sched_flag := false;
+  if with_block then
+    send_bus(BUS_WRITE, sched_filling, 0, sched_generation[sched_filling]);
+    sched_count := 1;
+  end;
+end;
 end;
 
 rule "drained report reaches the scheduler"
@@ -533,6 +564,9 @@ invariant "a bank is never filled while it drains"
 
 invariant "one filling bank"
   !(sched_state[0] = SCHED_FILLING & sched_state[1] = SCHED_FILLING);
+
+invariant "an idle or flush handover leaves the tile a free bank to fill"
+  sched_flag -> eligible() & sched_state[write_bank()] = SCHED_FREE;
 
 invariant "credit accounting"
   resets_pending() = 0 & initial_received ->

@@ -2,7 +2,7 @@
 
 MODEL_BUILD := build/formal
 MODEL_NAMES := bank_handover scheduler_pipeline
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 MODEL_TARGETS := $(addprefix model-,$(MODEL_NAMES))
 

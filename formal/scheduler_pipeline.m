@@ -31,6 +31,7 @@ type
     token: boolean;
     bank: half_t;
     generation: generation_t;
+    token_bank: half_t;
     count: count_t;
   end;
 
@@ -48,9 +49,11 @@ type
 var
   -- scheduler tables
   bank_state: array [tile_t] of array [half_t] of bank_state_t;
-  bank_count: array [tile_t] of count_t;
+  bank_count: array [tile_t] of 0..DEPTH - 1;
   filling: array [tile_t] of 0..2;
-  idle: array [tile_t] of 0..IDLE_TIMEOUT;
+  -- the idle count stops at IDLE_TIMEOUT - 1, past which the flag's compare no longer changes
+  idle: array [tile_t] of 0..IDLE_TIMEOUT - 1;
+  handover_flag: array [tile_t] of boolean;
   pointer: tile_t;
   generation: array [tile_t] of array [half_t] of generation_t;
 
@@ -82,7 +85,7 @@ begin
   found := 0;
   for s: stage_t do
     if pipe[u][s].token then
-      if pipe[u][s].bank = h then
+      if pipe[u][s].token_bank = h then
         found := found + 1;
       end;
     end;
@@ -110,7 +113,40 @@ begin
   content.token := false;
   undefine content.bank;
   undefine content.generation;
+  undefine content.token_bank;
   undefine content.count;
+end;
+
+-- the bank that takes the tile's next write, the other one in the cycle of an idle handover
+function write_bank(u: tile_t): half_t;
+begin
+  if handover_flag[u] then
+    return 1 - filling[u];
+  end;
+  return filling[u];
+end;
+
+function eligible(u: tile_t): boolean;
+begin
+  return filling[u] != 2 & bank_state[u][write_bank(u)] != HANDED;
+end;
+
+-- token into stage 0, and the other bank fills next if it is free
+procedure hand_over(u: tile_t; count: count_t);
+var bank: half_t;
+begin
+  bank := filling[u];
+  pipe[u][0].token := true;
+  pipe[u][0].token_bank := bank;
+  pipe[u][0].count := count;
+  bank_state[u][bank] := HANDED;
+  generation[u][bank] := 1 - generation[u][bank];
+  if bank_state[u][1 - bank] = FREE then
+    bank_state[u][1 - bank] := FILLING;
+    filling[u] := 1 - bank;
+  else
+    filling[u] := 2;
+  end;
 end;
 
 startstate "reset"
@@ -127,6 +163,7 @@ begin
     bank_state[t][0] := FILLING;
     bank_count[t] := 0;
     filling[t] := 0;
+    handover_flag[t] := false;
     idle[t] := 0;
     for s: stage_t do
       clear_stage(pipe[t][s]);
@@ -157,11 +194,12 @@ var
   last_used: 0..TILES;
   t: tile_t;
   bank: half_t;
-  other: half_t;
+  handed: boolean;
+  due: array [tile_t] of boolean;
   head: stage_content_t;
   arriving: array [tile_t] of report_t;
-  read_bank: array [tile_t] of 0..2;
-  write_bank: array [tile_t] of 0..2;
+  read_macro: array [tile_t] of 0..2;
+  write_macro: array [tile_t] of 0..2;
 begin
   -- drained reports seen by the scheduler this edge
   for u: tile_t do
@@ -176,10 +214,10 @@ begin
   -- macro write edge at the end of each tile pipeline
   for u: tile_t do
     head := pipe[u][latency(u)];
-    write_bank[u] := 2;
+    write_macro[u] := 2;
     if head.write then
       bank := head.bank;
-      write_bank[u] := bank;
+      write_macro[u] := bank;
       if write_pointer[u][bank] = DEPTH then
         error "write to a full bank";
       end;
@@ -197,7 +235,7 @@ begin
       write_pointer[u][bank] := write_pointer[u][bank] + 1;
     end;
     if head.token then
-      bank := head.bank;
+      bank := head.token_bank;
       if write_pointer[u][bank] != head.count then
         error "token count differs from the entries written";
       end;
@@ -214,11 +252,11 @@ begin
 
   -- drain read edge
   for u: tile_t do
-    read_bank[u] := 2;
+    read_macro[u] := 2;
     if queue_length[u] > 0 & credit[u] > 0 then
       if queue[u][0].wait = 0 then
         bank := queue[u][0].bank;
-        read_bank[u] := bank;
+        read_macro[u] := bank;
         if isundefined(memory[u][bank][read_addr[u]]) then
           error "read of an entry that was not written";
         end;
@@ -244,7 +282,7 @@ begin
         end;
       end;
     end;
-    if read_bank[u] != 2 & read_bank[u] = write_bank[u] then
+    if read_macro[u] != 2 & read_macro[u] = write_macro[u] then
       error "read and write at one macro in one cycle";
     end;
   end;
@@ -267,7 +305,7 @@ begin
     end;
   end;
 
-  -- slot assignment, round robin over tiles with a filling bank that is not full
+  -- slot assignment, round robin over eligible tiles
   for u: tile_t do
     assigned[u] := false;
   end;
@@ -281,7 +319,7 @@ begin
           if last_used != TILES then
             t := (last_used + 1 + step) % TILES;
           end;
-          if !assigned[t] & filling[t] != 2 & bank_count[t] < DEPTH then
+          if !assigned[t] & eligible(t) then
             assigned[t] := true;
             placed := placed + 1;
             last_used := t;
@@ -297,33 +335,34 @@ begin
   -- writes and handovers into stage 0
   for u: tile_t do
     if assigned[u] then
-      bank := filling[u];
+      bank := write_bank(u);
       pipe[u][0].write := true;
       pipe[u][0].bank := bank;
       pipe[u][0].generation := generation[u][bank];
-      bank_count[u] := bank_count[u] + 1;
-      idle[u] := 0;
-    elsif filling[u] != 2 & bank_count[u] > 0 & idle[u] < IDLE_TIMEOUT then
-      idle[u] := idle[u] + 1;
     end;
-    if filling[u] != 2 then
-      bank := filling[u];
-      if bank_count[u] = DEPTH | (bank_count[u] > 0 & !assigned[u] & idle[u] = IDLE_TIMEOUT) then
-        pipe[u][0].token := true;
-        pipe[u][0].bank := bank;
-        pipe[u][0].count := bank_count[u];
-        bank_state[u][bank] := HANDED;
-        generation[u][bank] := 1 - generation[u][bank];
-        bank_count[u] := 0;
-        idle[u] := 0;
-        other := 1 - bank;
-        if bank_state[u][other] = FREE then
-          bank_state[u][other] := FILLING;
-          filling[u] := other;
-        else
-          filling[u] := 2;
-        end;
+    handed := false;
+    if handover_flag[u] then
+      -- a write in the flag's cycle went to the other bank and is the first of its count
+      hand_over(u, bank_count[u]);
+      handed := true;
+      bank_count[u] := 0;
+      if assigned[u] then
+        bank_count[u] := 1;
       end;
+    elsif assigned[u] then
+      if bank_count[u] = DEPTH - 1 then
+        hand_over(u, DEPTH);
+        handed := true;
+        bank_count[u] := 0;
+      else
+        bank_count[u] := bank_count[u] + 1;
+      end;
+    end;
+    due[u] := !handed & !assigned[u] & bank_count[u] > 0 & idle[u] = IDLE_TIMEOUT - 1;
+    if assigned[u] | handed then
+      idle[u] := 0;
+    elsif bank_count[u] > 0 & idle[u] < IDLE_TIMEOUT - 1 then
+      idle[u] := idle[u] + 1;
     end;
   end;
 
@@ -341,6 +380,11 @@ begin
       end;
     end;
   end;
+
+  -- idle handover flag, only while the other bank is free, a report of this edge included
+  for u: tile_t do
+    handover_flag[u] := due[u] & bank_state[u][1 - filling[u]] = FREE;
+  end;
 end;
 end;
 
@@ -353,6 +397,11 @@ invariant "filling table agrees"
   forall u: tile_t do
     (filling[u] = 2 -> bank_state[u][0] != FILLING & bank_state[u][1] != FILLING) &
     (filling[u] != 2 -> bank_state[u][filling[u]] = FILLING)
+  end;
+
+invariant "an idle handover leaves the tile a free bank to fill"
+  forall u: tile_t do
+    handover_flag[u] -> eligible(u) & bank_state[u][write_bank(u)] = FREE
   end;
 
 -- a handed-over bank is always on its way to the drained report, so none can be stranded
