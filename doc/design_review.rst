@@ -84,8 +84,8 @@ testbench, selected with ``+test=NAME``.
        effect on a locked link too.
      - ``+test=skew`` (80 ns with the worst valid pattern), ``+test=overflow`` (idle cycles
        bunched beyond the bound), ``+test=lockloss`` (latest lane, duplicate codes, the held
-       period written while locked, a new period written while the lanes hunt) and
-       ``+test=late_period`` (a new period written after lanes locked with the reset value).
+       period written while locked, a new period written while the lanes hunt), and within
+       ``+test=skew`` a new period written after lanes locked with the reset value.
    * - R7
      - Lanes lock in different marker periods (at 10 offsets per cycle, or a hunt starting
        inside the skew window), so the release waits for an overwritten beat or releases lanes
@@ -188,15 +188,28 @@ testbench, selected with ``+test=NAME``.
      - high
      - The flag marks every expected marker position, good or bad. A bad marker counts only
        toward the three in a row that lose lock.
-     - ``+test=marker_error`` (single bit errors in CM0 to CM5 of one lane at a time, and two
-       in a row); lane path unit bench (flag at bad marker positions).
+     - ``+test=skew``, after its skew cases (single bit errors in CM0 to CM5 of one lane at a
+       time, and two in a row); lane path unit bench (flag at bad marker positions).
    * - S7
      - A restart soon after a full bank's handover left both banks of every tile handed over,
        and the next release dropped its first blocks while credits held.
      - high
      - The release waits until every bank is free of its drain, after any kind of restart.
-     - ``+test=quick_restart`` (capture stopped 0 to 40 cycles after a drain began and started
-       2 to 150 cycles later); deskew unit bench (release held while a bank drains).
+     - ``+test=flush``, after its flush cases (capture stopped 0 to 40 cycles after a drain
+       began and started 2 to 150 cycles later); deskew unit bench (release held while a bank
+       drains).
+   * - S8
+     - At line rate with an ``IDLE_TIMEOUT`` of 1 to 4, idle handovers came in the ordinary
+       gaps of the line, several tiles at once. A tile left the round robin in its handover
+       flag's cycle, or handed over while its other bank still drained, so blocks were
+       dropped while credits held.
+     - high
+     - An idle handover or a flush is taken only while the tile's other bank is free, and the
+       tile stays in the round robin through it, writing the other bank in the flag's cycle.
+     - ``+test=workload``, after its rate measurement (initial credits of 4,096,
+       ``IDLE_TIMEOUT`` 4 from before the release, then 3, 2 and 1, ``DROP_COUNT`` 0 after
+       800 cycles at each); bank handover and scheduler pipeline models (an idle handover or a
+       flush leaves a bank to fill).
    * - P1
      - The top grid (an M8 and M9 pair every 27.5 um, bumps every 55 um with VDD and VSS
        alternating) carries the tiles' 0.9 W through 6% of M9 for each net, at 0.4 ohm a

@@ -182,9 +182,10 @@ address  name               access  content
 0x01     ``CONTROL``        RW      [0] capture_enable, reset 1
 0x02     ``MARKER_PERIOD``  RW      [15:0] G, reset 4096. A write whose bits 15:0 are below
                                     16 gets an error status and changes nothing.
-0x03     ``IDLE_TIMEOUT``   RW      [15:0] cycles without a write before a handover, reset 64.
-                                    A write whose bits 15:0 are 0 gets an error status and
-                                    changes nothing.
+0x03     ``IDLE_TIMEOUT``   RW      [15:0] cycles without a write before a partly filled
+                                    bank is handed over, once the tile's other bank is free;
+                                    reset 64. A write whose bits 15:0 are 0 gets an error
+                                    status and changes nothing.
 0x04     ``LOCK_STATUS``    RO      [15:0] lane locked, by physical lane; [16] released;
                                     [17] capture idle (capture not running, block pipeline
                                     empty, every bank drained or discarded by a BIST start);

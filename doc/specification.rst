@@ -392,14 +392,23 @@ number.
 
 A filling bank is handed over when it reaches 256 entries, when it holds entries and has had no
 write for ``IDLE_TIMEOUT`` cycles, or, as a flush, when capture has stopped and the block
-pipeline is empty. The tile's other bank becomes the filling bank only once it has been reported
-drained. After reset both banks of a tile are free and bank 2t fills first. After reset and
-after a BIST run, the first block goes to tile 0. At line rate the eight filling banks take
-256 x 8 / 4.237 = 483 cycles to fill, against 256 reads and the report latency to drain the
-partner bank, so about 220 cycles of credit stall pass before a block is dropped. The release
-rule gives the same margin at the start after a restart. Each tile has both banks free at the
-release and can take blocks until its other bank has drained, and no block is dropped while
-drain credits hold.
+pipeline is empty. An idle handover or a flush is taken only while the tile's other bank is
+free, and until then the bank stays the filling bank. The tile stays in the round robin in the
+cycle of such a handover, and a block that it takes in that cycle is written to the other bank,
+which becomes the filling bank. After a full handover the other bank becomes the filling bank
+only once it has been reported drained, and the tile takes no block until then. After reset
+both banks of a tile are free and bank 2t fills first. After reset and after a BIST run, the
+first block goes to tile 0.
+
+A tile therefore leaves the round robin only after a full handover whose partner bank still
+drains. That partner was handed over no later than the full bank began to fill. At line rate
+the eight filling banks take 256 x 8 / 4.237 = 483 cycles to fill, against at most 256 reads
+and the report latency to drain the partner bank, so about 220 cycles of credit stall pass
+before a block is dropped. Idle handovers only shorten the partner's drain, so the margin holds
+at every ``IDLE_TIMEOUT`` from 1, also when short gaps of the line (marker groups, parity
+beats, gearbox gaps) hand over several tiles' banks at once. The release rule gives the same
+margin at the start after a restart. Each tile has both banks free at the release and can take
+blocks until its other bank has drained, and no block is dropped while drain credits hold.
 
 The handover (``handover_valid``, ``handover_bank``, ``handover_count``) goes to the tile on the
 block bus in the same cycle as the bank's last write slot, or later for an idle handover or a
@@ -738,7 +747,7 @@ Protocol models
 ===============
 
 Two Murphi models check the bank handover before its RTL and cover the start from reset.
-``make model`` builds and runs both with Rumur, each on two threads and within five minutes,
+``make model`` builds and runs both with Rumur, each on four threads and within five minutes,
 outside CI.
 
 ``formal/bank_handover.m`` treats the scheduler, the tile and the capture writer as agents that
@@ -752,7 +761,9 @@ banks in handover order, that the credit counter, the credits in flight, the ent
 and the writer's occupancy always add up to the writer's capacity, and that every handed-over
 bank can still drain (a liveness property, which also rules out deadlock). Up to three resets
 can strike after the start, in any state in which the writer's answer to the previous reset
-status has arrived, as the minimum reset length ensures.
+status has arrived, as the minimum reset length ensures. An idle or flush handover is flagged
+only while the other bank is free, and the model checks that the bank which takes the tile's
+next write is then free and the tile stays eligible.
 
 ``formal/scheduler_pipeline.m`` steps the scheduler tables (bank states, fill counts, idle
 counters, round robin pointer), the bus and tile write pipelines and the drain engine one clock
@@ -762,8 +773,10 @@ tile 1 a near one. The write pipeline from the scheduler's assignment register t
 write takes 6 and 5 edges, one fewer than in the design. A shorter write pipeline brings a
 refilled bank's first write closer to its last read, so the cut is on the safe side, and every
 stage multiplies the states. The token waits 3 cycles for the first read and the drained report
-passes 2 registers, as in the design. The only stall is the drain credit and the only bypass is the
-handover that rides with the last write. The model checks that no cycle reads and writes one
+passes 2 registers, as in the design. The only stall is the drain credit. A full handover
+rides with the bank's last write, and in the cycle of an idle handover a write can go to the
+other bank beside the old bank's token, so each pipeline stage carries the token's bank apart
+from the write's. The model checks that an idle handover leaves the tile a free bank to fill. The model checks that no cycle reads and writes one
 macro, that no entry is overwritten before it is read or read before it is written, that the
 token's count equals the entries written, that the handover queue never overflows, that a
 drained report always names a handed-over bank, and that the tables agree with each other.
@@ -775,11 +788,11 @@ stranded. A liveness property over the same states did not finish within five mi
 =======================  ==========  ======  ========
 model                    states      time    result
 =======================  ==========  ======  ========
-bank handover            219,874     2 s     no error
-scheduler pipeline       1,836,336   106 s   no error
+bank handover            131,444     1 s     no error
+scheduler pipeline       5,849,136   174 s   no error
 =======================  ==========  ======  ========
 
-Times are on two threads of the build machine. Each check was seen to fail on a variant of the
+Times are on four threads of the build machine. Each check was seen to fail on a variant of the
 model with one rule broken.
 
 ==================  ====================================================  ==========================
@@ -797,6 +810,9 @@ scheduler pipeline  the first read in the cycle the token arrives         read a
 (one tile)                                                                macro in one cycle
 scheduler pipeline  the other bank fills without its drained report       handed-over bank not in
 (one tile)                                                                flight exactly once
+bank handover and   an idle handover flagged while the other bank         an idle or flush handover
+scheduler pipeline  drains, or a flagged tile left out of the round       leaves a free bank to
+                    robin                                                 fill
 ==================  ====================================================  ==========================
 
 Findings and decisions:
@@ -832,6 +848,8 @@ these.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 1da5ac9, the last that changed ``rtl/``. From then on an RTL change
-needs a reason from a report, a review or a failing test, and its commit names that reason. The
-test command measures coverage from the freeze on.
+The RTL is frozen at commit 1da5ac9. From then on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. Commit e90b397 changed
+``bank_scheduler`` after the freeze, because blocks were dropped at line rate with credits to
+spare when ``IDLE_TIMEOUT`` was 1 to 4 (review item S8); it is the last commit that changed
+``rtl/``. The test command measures coverage from the freeze on.
