@@ -118,11 +118,16 @@ CTS_INPUTS_quenda_pcs := $(TILE_FINAL_VIEWS) $(BUILD)/pcs_tile/final_eco.odb
 ROUTE_ENV_pcs_tile :=
 ROUTE_ENV_quenda_pcs := TILE_LIB=$(BUILD)/pcs_tile/views/pcs_tile_slow.lib \
 	OPEN_EXTRACT_CMD='$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit' \
-	CREDIT_WINDOW_CMD='$(OPENROAD) -no_init -no_splash -threads 1 -exit'
-# the top's ECO stage also extracts with OpenROAD (flow/open_extract.tcl), and times the
-# credit window there one corner and mode a session, as sign-off does (flow/credit_window.tcl)
+	CREDIT_WINDOW_CMD='$(OPENROAD) -no_init -no_splash -threads 1 -exit' \
+	FLAT_WINDOW_CMD='$(LAYPNR) -no_init -no_splash -threads 2 -exit' \
+	FLAT_TILE_NETLIST_SRC=$(BUILD)/pcs_tile/final_eco.v TILE_SPEF=$(BUILD)/pcs_tile/final_eco.spef
+# the top's ECO stage also extracts with OpenROAD (flow/open_extract.tcl), times the credit
+# window there one corner and mode a session, as sign-off does (flow/credit_window.tcl), and
+# ends with the chip timed flat with the routed tile, as flat timing times it
+# (flow/flat_window.tcl)
 ECO_SCRIPTS_pcs_tile :=
-ECO_SCRIPTS_quenda_pcs := flow/open_extract.tcl flow/credit_trim.tcl flow/credit_window.tcl
+ECO_SCRIPTS_quenda_pcs := flow/open_extract.tcl flow/credit_trim.tcl flow/credit_window.tcl \
+	flow/flat_trim.tcl flow/flat_window.tcl scripts/flat_session.tcl
 
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

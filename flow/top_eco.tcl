@@ -372,9 +372,52 @@ if {[dict size $slow]} {
     filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
     global_connect
     check_placement -verbose
+
+    # the splits read again as sign-off reads them, on their routed wires: a buffer that still
+    # drives a net over the limit becomes the kit's strongest buffer, and only it moves
+    write_def $build/eco_slew.def
+    open_extract $build/eco_slew.def $build/eco_slew.spef
+    set slow [slew_pins $build/eco_slew.def $build/eco_slew.spef]
+    set drivers {}
+    dict for {net_name pin_names} $slow {
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    puts "eco: [dict size $slow] nets over the slew limit after the splits, [dict size $drivers] driven by a buffer"
+    if {[dict size $drivers]} {
+        remove_fillers
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drivers [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        global_route -start_incremental
+        foreach name [dict keys $drivers] {
+            replace_cell $name BUFx24_ASAP7_75t_SL
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $build/eco_slew3_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        record_route routed $build/eco_slew3_drc.rpt
+        filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+        global_connect
+        check_placement -verbose
+    } else {
+        record_route skipped $build/eco_slew3_drc.rpt
+    }
+    file delete $build/eco_slew.spef
 } else {
     puts "eco: no net over the slew limit in OpenROAD's reading"
     record_route skipped $build/eco_slew2_drc.rpt
+    record_route skipped $build/eco_slew3_drc.rpt
 }
 file delete $build/eco_slew.def
 
@@ -384,4 +427,13 @@ close $route_record
 save_stage final_eco
 write_verilog $build/final_eco.v
 open_extract $build/final_eco.def $build/final_eco.spef
+
+# the flat window on the final wires; its swaps change no wire, so the SPEF stands
+source $flow_dir/flat_trim.tcl
+set flat_swaps [flat_trim [file normalize $build/final_eco.spef] $build/flat_swaps.tsv]
+puts "eco: $flat_swaps cells made SLVT for flat timing"
+if {$flat_swaps} {
+    save_stage final_eco
+    write_verilog $build/final_eco.v
+}
 stage_summary
