@@ -160,6 +160,57 @@ proc credit_pick {hold setup candidates margin} {
     return {}
 }
 
+# credit ends that miss the setup margin at SS while holding more than 10 ps beyond the hold
+# margin at FF lose the hold buffer nearest their register, among the cells that lead only to
+# that end. a swap cannot move such an end far enough: on the layout of commit 7edf0d7 nine
+# ends missed setup at SS by up to 2.4 ps with 18 to 22 ps of hold at FF, each behind a chain
+# of five to seven hold buffers that were all SLVT already. returns the buffers' names
+set credit_unhold_room 10.0
+proc credit_unhold {def spef} {
+    global credit_margin credit_unhold_room
+    set tables [credit_time $def $spef "" unhold]
+    lassign [credit_read $tables] base swapped others barred
+
+    # each end's chain in order from its register, with each cell's master, from one table
+    set chains {}
+    set masters {}
+    foreach {corner mode out} $tables {
+        if {$corner ne "SS" || $mode ne "func"} continue
+        set handle [open $out]
+        foreach line [split [read $handle] "\n"] {
+            set fields [split $line "\t"]
+            if {[lindex $fields 0] ne "swap" || [llength $fields] != 6} continue
+            lassign $fields - end cell from
+            if {![dict exists $chains $end] || $cell ni [dict get $chains $end]} {
+                dict lappend chains $end $cell
+                dict set masters $cell $from
+            }
+        }
+        close $handle
+    }
+    if {![dict size $chains]} {
+        error "credit: no chain cell in the slow func table"
+    }
+
+    set removals {}
+    dict for {key slack} $base {
+        lassign $key check end
+        if {$check ne "setup" || $slack >= $credit_margin} continue
+        set hold [dict get $base [list hold $end]]
+        if {$hold < $credit_margin + $credit_unhold_room || ![dict exists $chains $end]} continue
+        foreach cell [dict get $chains $end] {
+            if {[string match hold* $cell] && [string match BUF* [dict get $masters $cell]]} {
+                if {$cell ni $removals} {
+                    lappend removals $cell
+                }
+                puts [format "credit: %s (hold %.2f, setup %.2f ps): hold buffer %s taken out" $end $hold $slack $cell]
+                break
+            }
+        }
+    }
+    return $removals
+}
+
 # rounds of timing and swaps; the swaps so far stand in the file swaps, which the sessions
 # apply to the DEF before timing it. returns the number of swaps
 proc credit_trim {def spef swaps {rounds 3}} {

@@ -4,9 +4,9 @@
 # one: on the layout of commit 9fbd7f5 drain_data[822] read -8.5 ps flat and +36.8 ps in an
 # OpenROAD session from the same launch. so the chip is timed here as the flat timing check
 # times it (scripts/flat_session.tcl, one corner and mode a session, with the routed tile's
-# netlist and parasitics), the top's cells on setup paths to an output within 2 ps are made
-# SLVT, and a swap is taken back where flat hold then comes within 1.5 ps. swaps keep every
-# footprint and wire
+# netlist and parasitics), the top's cells on setup paths within 2 ps are made SLVT (paths
+# from the credit inputs aside), and a swap is taken back where flat hold then comes within
+# 1.5 ps. swaps keep every footprint and wire
 #
 # FLAT_WINDOW_CMD: the command line for the flat sessions
 # FLAT_TILE_NETLIST_SRC, TILE_SPEF: the routed tile's netlist and parasitics

@@ -1,16 +1,16 @@
 source $::env(FLAT_SESSION_SCRIPT)
 
-# ends within the margin, each with the top's cells on its worst path. setup is read at the
-# outputs alone: the credit inputs' window belongs to the credit swaps, which judge it as
+# ends within the margin, each with the top's cells on its worst path. setup paths from the
+# credit inputs are left out: their window belongs to the credit swaps, which judge it as
 # sign-off does
 set check $::env(FLAT_WINDOW_CHECK)
 set margin $::env(FLAT_WINDOW_MARGIN)
-if {$check eq "setup"} {
-    set paths [find_timing_paths -path_delay max -to [all_outputs] -slack_max $margin \
-        -group_path_count 1000000 -endpoint_path_count 1]
-} else {
-    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
-        -endpoint_path_count 1]
+set side [dict get {setup max hold min} $check]
+set paths {}
+foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+    if {$check eq "setup" && [string match credit_* [get_full_name [get_property $path startpoint]]]} continue
+    lappend paths $path
 }
 
 set handle [open $::env(FLAT_WINDOW_OUT) w]

@@ -143,9 +143,12 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     # times one corner a session. on the layout with the slew splits, the drain outputs met
     # setup here (+5.5 ps worst) and missed by 0.9 ps in flat timing, one corner a session.
     # the repair writes no violation report, so the router passes once more over its wires
-    # and writes one
+    # and writes one. on the layout of commit 7edf0d7 the margin of 3 ps left
+    # u_bist_control.bist_fail_summary[3], at the end of 330 ps of repeated wire from the
+    # spine, at -3.9 ps in OpenROAD's session and in flat timing alike, one corner a session,
+    # so the margin is 8 ps
     set_routing_layers -signal M2-M7 -clock M4-M7
-    eco_repair -setup_margin 3
+    eco_repair -setup_margin 8
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     record_route routed $build/eco_drc.rpt
     global_connect
@@ -232,8 +235,33 @@ if {$hold_slack < 1.5} {
 
 read_sdc $::env(FLOW_SDC)
 
-# the credit window, timed one corner and mode a session as sign-off times it
+# the credit window, timed one corner and mode a session as sign-off times it. credit ends
+# that miss setup with much hold to spare first lose a hold buffer; only the nets of the
+# removed buffers are routed again
 source $flow_dir/credit_trim.tcl
+set removals [credit_unhold $build/eco_open.def $build/eco_open.spef]
+puts "eco: [llength $removals] hold buffers taken out of credit paths"
+if {[llength $removals]} {
+    foreach name $removals {
+        if {[$block findInst $name] eq "NULL"} {
+            error "eco: no hold buffer $name"
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    remove_buffers {*}$removals
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_unhold_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    record_route routed $build/eco_unhold_drc.rpt
+    filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+    write_def $build/eco_open.def
+    open_extract $build/eco_open.def $build/eco_open.spef
+    read_sdc $::env(FLOW_SDC)
+} else {
+    record_route skipped $build/eco_unhold_drc.rpt
+}
 credit_trim $build/eco_open.def $build/eco_open.spef $build/credit_swaps.tsv
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
