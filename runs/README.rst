@@ -310,3 +310,23 @@ stage did not produce that figure.
      - 10,847 (global route)
      - 0
      - 174,582 (tiles included)
+   * - :doc:`idle_timeout_relayout`
+     - 7edf0d7
+     - both
+     - relayout after the handover mend (tile SIGNOFF PASS, unchanged); top ECO with the flat window; credit ends stuck short of setup behind hold buffers
+     - -3.9 (OpenROAD's session and flat, bist_fail_summary[3])
+     - -
+     - +2.7 (OpenROAD's session, FF)
+     - 10,876 (global route)
+     - 0
+     - -
+   * - :doc:`idle_timeout_relayout`
+     - 92be16b
+     - quenda_pcs
+     - 40 hold buffers out of credit paths, repair margin 8 ps, flat window; flat timing, sign-off in parts
+     - +1.4 (sign-off; flat +1.8)
+     - 0 (sign-off)
+     - +2.9 (sign-off, FF; flat +2.9)
+     - 10,876 (global route)
+     - 0
+     - 173,504 (tiles included)
