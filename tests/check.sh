@@ -80,10 +80,10 @@ step early_pcs_tile signoff run signoff/pcs_tile.toml --early build/pcs_tile/pla
 step early_quenda_pcs signoff run signoff/quenda_pcs.toml --early build/quenda_pcs/place.def
 step equiv make equiv
 step equiv_bad_input tests/cases/equiv_one_gate.sh
-# the top's LVS. its slack and electrical checks (some 90 minutes each here), routing check
-# (over four hours, failing on the first window's markers), clocks, constraints, crossings,
-# placement, grid, power, IR drop, DRC and gate simulation stay in the runs recorded in runs/,
-# to keep this command well inside three hours. flat timing below times the routed top
+# the top's LVS. its slack and electrical checks (some 75 minutes together here), routing
+# check, clocks, constraints, crossings, placement, grid, power, IR drop, DRC and gate
+# simulation stay in the runs recorded in runs/, to keep this command well inside three hours.
+# flat timing below times the routed top
 step routed_quenda_pcs signoff run signoff/quenda_pcs.toml --only lvs \
     --out build/signoff/ci_quenda_pcs_routed
 step check_floorplan make check-floorplan

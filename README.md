@@ -12,91 +12,99 @@ and scan. The chip carries two instances, one for each direction of the link.
 ![The routed top](doc/pictures/quenda_pcs_route.png)
 
 The routed top: eight tiles in two rows, the spine between them, port bands along the north,
-south and east edges, under the M8 and M9 supply mesh (the route stage of the layout of commit
-9fbd7f5, before its ECO, runs/marker_mends_relayout.rst).
+south and east edges, under the M8 and M9 supply mesh (the ECO stage's final layout of commit
+92be16b, runs/idle_timeout_relayout.rst).
 
 **Tile signed off, top not signed off.** The RTL is frozen at commit 1da5ac9
-(doc/specification.rst, RTL freeze), which mends three faults found at the top ports: a
-restart after one bad marker, drops after a quick capture restart, and a MARKER_PERIOD write
-after lock that never took effect. Both levels were laid out again from it. The tile
-`pcs_tile` passes the whole sign-off run on its layout of commit b7fbb5f, which later commits
-leave unchanged (SIGNOFF PASS, 28 checks, all three modes). The top `quenda_pcs` is routed to
-GDS with scan and its clock tree, with no marker from the router itself. On the layout of
-commit 9fbd7f5 its ECO brings every credit end 1.5 ps inside its window, and its sign-off
-meets setup (+1.6 ps at SS) and hold (+1.6 ps at FF) in every mode (54 of 54 items), power,
-and the specification's 1.4% of static IR drop (VDD 1.34%, VSS 1.33%). It fails its
-electrical check on one pin (slew 0.387 ns against 0.32), and flat timing across both levels
-misses setup at SS by 8.5 ps on 294 drain_data outputs. The open items are listed in
-signoff/pending and below. Figures come from the build of commit 9fbd7f5 (`make all` at
-PNR_THREADS=8, final DEF of the top SHA-256 5e44adb4, runs/marker_mends_relayout.rst), unless
-a row names another run.
+(doc/specification.rst, RTL freeze). Commit e90b397 changed the bank scheduler after the
+freeze: an idle or flush handover now waits until the tile's other bank is free, so that no
+block is dropped at an IDLE_TIMEOUT of 1 to 4. Both levels were laid out again from an empty
+build folder. The tile `pcs_tile` passes the whole sign-off run (SIGNOFF PASS, 28 checks, all
+three modes) on a layout that repeats the recorded one figure for figure. The top
+`quenda_pcs` is routed to GDS with scan and its clock tree, with no marker from the router
+itself. Its ECO (commit 92be16b) takes 40 hold buffers out of credit paths that missed setup
+with hold to spare, brings every credit end inside its window, and ends with a flat window.
+Flat timing across both levels then passes in every mode (setup +1.8 ps at SS, hold +2.9 ps at
+FF). Its sign-off meets setup (+1.4 ps at SS) and hold (+2.9 ps at FF) in every mode (54 of
+54 items) and passes every electrical item (worst slew 0.310 ns at SS against 0.32), its RTL
+check, gate simulation, size, structure, equivalence and grid checks, and the function checks.
+Its DRC, router check, LVS, crossings, power, IR drop, macro, placement, clock, constraint,
+exception, parasitic and corner checks had not ended on this layout at landing. The open
+items are listed in signoff/pending and below. Figures come from the build of commit 92be16b
+(`make all` at PNR_THREADS=8, final DEF of the top SHA-256 7c85a37a,
+runs/idle_timeout_relayout.rst), unless a row names another run.
 
 ## Targets
 
 | target | limit | measured | where |
 |---|---|---|---|
 | throughput at line rate, G = 16 | at least 4,200 blocks per kcycle | 4,211 | sign-off bench check, `+test=workload` |
-| blocks dropped while credits hold | 0 | 0 | sign-off bench check, `+test=workload` |
-| setup and hold, tile, every mode and corner, extracted | 0 ps | setup +15.3 ps, hold +4.8 ps | sign-off slack, runs/marker_mends_relayout.rst |
-| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +1.6 ps at SS, hold +1.6 ps at FF (54 of 54 items) | sign-off slack, runs/marker_mends_relayout.rst |
-| flat timing across both levels, every mode | 0 ps | setup -8.5 ps at SS on 294 drain_data outputs (func, bist), hold +1.5 ps at FF; hold inside a tile +5.0 ps at FF | `make check-flat-timing`, runs/marker_mends_relayout.rst |
+| blocks dropped while credits hold | 0 | 0, also at IDLE_TIMEOUT 4, 3, 2 and 1 | sign-off bench check, `+test=workload` |
+| setup and hold, tile, every mode and corner, extracted | 0 ps | setup +15.3 ps, hold +4.8 ps | sign-off slack, runs/idle_timeout_relayout.rst |
+| setup and hold, top, every mode, SS and FF, sign-off's extraction | 0 ps | setup +1.4 ps at SS, hold +2.9 ps at FF (54 of 54 items) | sign-off slack, runs/idle_timeout_relayout.rst |
+| flat timing across both levels, every mode | 0 ps | setup +1.8 ps at SS, hold +2.9 ps at FF; hold inside a tile +5.0 ps at FF | `make check-flat-timing`, runs/idle_timeout_relayout.rst |
 | setup slack at macro pins | at least 30 ps | 73.8 ps on the routed tile, with its SPEF | `make check-macro-slack` |
 | drain latency, bank read to north port | at most 4 cycles | 4 on all 3,045 entries (RTL) | `make check-drain-latency` |
-| SLVT share | at most 28% | 8.73% of the layout's cells, flat | `make check-slvt` |
+| SLVT share | at most 28% | 6.89% of the layout's cells, flat | `make check-slvt` |
 | scan chains | 36, lengths within 10% | 36 of 2,468 or 2,469 flops (spread 0.0%), shift through every chain passes (2,533 cycles) | runs/scan_stitch.rst, `make check-scan` |
 | BIST through packets, names a failing macro | every macro | all 80; the done status read back 2,634 cycles after the start packet was sent (RTL) | `+test=bist`, `+test=bist_fault` |
-| routed flat BIST simulation | under 50,000 cycles | 2,903 cycles on the routed netlists of 9fbd7f5, all 80 macros | `make check-bist-netlist` |
+| routed flat BIST simulation | under 50,000 cycles | 2,903 cycles on the routed netlists, all 80 macros | `make check-bist-netlist` |
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers, but sign-off's router check found 38 markers in its first window (4812a34) and was not run to its end on a later layout | runs/marker_mends_relayout.rst, runs/top_checks_second.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile VDD 0.32%, VSS 0.46%; top VDD 1.34% (9.4 mV), VSS 1.33% (9.3 mV) | sign-off ir, runs/marker_mends_relayout.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (RTL of 1da5ac9); top 25 of 30 and 17 of 20 (RTL of 9cd0fbe, not rerun) | signoff/pending, runs/marker_mends_relayout.rst |
+| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers with no router marker, but sign-off's router check found 38 markers in its first window (4812a34) and had not ended on the final layout at landing | runs/idle_timeout_relayout.rst, runs/top_checks_second.rst |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile VDD 0.32%, VSS 0.46%; top VDD 1.34% (9.4 mV), VSS 1.33% (9.3 mV) on the layout of 9fbd7f5, not ended on the final layout at landing | sign-off ir, runs/marker_mends_relayout.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 25 of 30 and 17 of 20 (RTL of e90b397) | signoff/pending, runs/idle_timeout_relayout.rst |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 | tile size | about 36,000 cells (plan) | 20,999 at synthesis | runs/marker_mends_relayout.rst |
-| top size, own logic | about 36,000 cells (plan) | 86,667 at synthesis | runs/marker_mends_relayout.rst |
+| top size, own logic | about 36,000 cells (plan) | 86,707 at synthesis | runs/idle_timeout_relayout.rst |
 
 ## Closed and open
 
 Closed: the specification (doc/specification.rst), the interface reference
 (doc/interface.rst) and the review table (doc/design_review.rst); the Python reference model;
-two Murphi models (`make model`, outside CI); the complete RTL, frozen; the self-checking top
+two Murphi models (`make model`, outside CI); the complete RTL; the self-checking top
 testbench and the tile testbench; the whole flow of both levels to GDS (synthesis, floorplan,
 power grid, placement, scan stitching, clock tree, routing, ECO stage, GDS merge, the tile's
 abstract and per-corner timing views); equivalence of each level's last netlist, after the ECO
-stage, with the RTL; the tile's whole sign-off run; on the layout of 9fbd7f5 the top's setup
-and hold in every mode, its power and static IR drop, and its size, structure, equivalence, placement, crossing, grid and LVS checks (sign-off,
-runs/marker_mends_relayout.rst; its macro, RTL, clock, constraint, exception, parasitic and
-corner checks were not finished on this layout); the routed BIST simulation; the own checks listed in the table
-but flat timing.
+stage, with the RTL; the tile's whole sign-off run; flat timing across both levels; the routed
+BIST simulation; the own checks listed in the table. On the top's final layout, sign-off's
+function checks (lock, design, bench 15 of 15, coverage), its RTL check (for the first time),
+slack in every mode, the electrical check, gate simulation (24 of 24), size, structure,
+equivalence and grid pass (runs/idle_timeout_relayout.rst).
 
 Open, with a row in signoff/pending where sign-off or an own check fails:
 
-* the top's electrical check: one repair buffer's input at 0.387 ns against 0.32, on 176 um
-  of M7 over tile 3 where no buffer can stand;
-* flat timing: setup at SS misses by 8.5 ps on 294 drain_data outputs, whose budget
-  reference in a flat session is another register than in sign-off's;
+* the top's mutant score: 25 of 30 against 26 (17 of 20 in control, which passes), on the RTL
+  of e90b397. The same five survive as before, and the sign-off tool's equivalence proofs of
+  them, some 40 GB each, were killed for memory beside the layout's ECO;
+* the top's DRC, sign-off's router check (38 markers in its first window at 4812a34, not run to
+  its end since), LVS, crossings, power, IR drop, macro, placement, clock, constraint,
+  exception, parasitic and corner checks had not ended on the final layout at landing. On the
+  layout of 9fbd7f5, LVS, crossings, placement, power and IR drop (VDD 1.34%, VSS 1.33%
+  against 1.4%) passed, and DRC last passed on the layout of 29a2e6f;
 * the top's clock tree is built without timing, and its insertion delay follows the
-  placement: 521 ps (SS) on the tile of 1da5ac9 and 408 ps on the final tile, from the same
-  top netlist. The credit ends had no window at 521 ps (runs/marker_mends_relayout.rst);
-* routing congestion at the spine's edges: global routing leaves 10,847 overfull gcell edges,
+  placement (397 ps mean at SS once routed on this layout, 408 ps and 521 ps on earlier ones).
+  On this layout the spine's registers are clocked 65 ps after the east band's, which left
+  ``bist_fail_summary`` short of setup until its register was made SLVT;
+* the credit ends come out of the routed repair with more hold than they need: 40 of them
+  missed setup at SS with 17 to 23 ps of hold at FF, and the ECO takes a hold buffer out of each
+  before its swaps. The routed repair times three corners in one session and reads these ends,
+  and long repeated wires, differently from OpenROAD's one-corner sessions and from flat timing;
+* routing congestion at the spine's edges: global routing leaves 10,876 overfull gcell edges,
   which detailed routing clears;
-* the top's mutant score (25 of 30 against 26, on the RTL of 9cd0fbe): the sign-off tool's
-  equivalence proofs of the survivors need about 40 GB each and were killed for memory on this
-  machine; not rerun on the RTL of 1da5ac9;
-* sign-off's router check of the top: 38 markers in its first window at 4812a34, where the
-  router reported none; it had not ended after four hours then, and was not run to its end
-  on a later layout;
-* the top's gate simulation and DRC were not run on the final layout (gate simulation last
-  passed on the final netlist of 4812a34, DRC on the layout of 29a2e6f), and no whole sign-off
-  run of the top was made: its checks were run in parts, and the early checks, equivalence,
-  LVS and the function checks run in the test command;
+* no whole sign-off run of the top was made: its checks ran in parts, beside each other, and
+  the test command was not run in a clean clone on this commit;
 * two control mutants of the tile survive (runs/marker_mends_relayout.rst): one changes no
   output, and the other differs only when a MARKER_PERIOD write meets a marker word inside
-  the lane's aligner, which no bench run does.
+  the lane's aligner, which no bench run does;
+* the tile's router DRC: 5 markers between the obstructions of abutting memories in each of
+  two router reports (signoff/pending, router_drc_pcs_tile), while sign-off's routing check of
+  the tile passes.
 
-A weakness that meets its limit: the credit ends come out 1.6 ps inside setup at SS and hold
-at FF, where the ECO aims at 1.5 ps, and sign-off read the same figures as the ECO's sessions.
+A weakness that meets its limit: the credit ends come out 1.4 ps inside setup at SS and
+2.9 ps inside hold at FF in sign-off, where the ECO aims at 1.5 ps, and the worst slew is
+0.310 ns against 0.32 at SS.
 
 The GDS merge writes no time of day since commit 5ab732b, so a merge of the same
 inputs repeats byte for byte. Before, a tile GDS merged again differed from the one that the
@@ -113,8 +121,8 @@ timing, the project's own checks and the unit benches, and closes with a line
 `N passed, M open, K failed`. At commit 9d065ea a clean clone with an empty HOME gave
 22 passed, 0 open, 0 failed in 92 minutes. It was not run in a clean clone on the head. On this
 machine the stages before the top's ECO took about 12 minutes from an empty build folder, and
-the top's ECO stage 48 to 53 minutes in the builds of 9fbd7f5, so the whole command should take
-about two hours.
+the top's ECO stage 61 minutes in the build of 92be16b (3,671 s, its flat window included), so
+the whole command should take about two and a half hours.
 A sign-off run that ends OPEN (every failure on the pending list)
 counts as passed, and an own check that fails while signoff/pending lists it counts as open.
 The top's other sign-off checks take 15 minutes to over four hours each here, and the mutant
