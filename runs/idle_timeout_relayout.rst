@@ -130,6 +130,8 @@ slack run and the own checks, and the layout checks at ``-j 3`` beside the slack
   PASS  power        3 of 3 items passed, 6222 s
           note: each pcs_tile counts with the 116.1 mW of its own run
   PASS  crossings    9 of 9 items passed, 6961 s
+  PASS  lvs          7 of 7 items passed, 7231 s
+  PASS  placement    4 of 4 items passed, 7391 s
 
 The electrical check passed every item (worst slew 0.310 ns at SS on ``load_slew244327/A``,
 0.281 ns at FF) and failed only on its pending row, which no longer had a miss under it; the
@@ -158,8 +160,8 @@ tile's whole sign-off run is above.
 Not run
 =======
 
-At landing, the top's DRC, sign-off router check, LVS, IR drop, macro, placement, clock,
-constraint, exception, parasitic and corner checks were still running on the final layout,
+At landing, the top's DRC, sign-off router check, IR drop, macro, clock, constraint,
+exception, parasitic and corner checks were still running on the final layout,
 and their results are not in this record. The router check had written one of its two
 tilings, with 26 markers (metal spacing and end-of-line rules, on clock leaves and
 signal nets); whether the other tiling holds them too, which makes a marker count, was not

@@ -27,8 +27,8 @@ with hold to spare, brings every credit end inside its window, and ends with a f
 Flat timing across both levels then passes in every mode (setup +1.8 ps at SS, hold +2.9 ps at
 FF). Its sign-off meets setup (+1.4 ps at SS) and hold (+2.9 ps at FF) in every mode (54 of
 54 items) and passes every electrical item (worst slew 0.310 ns at SS against 0.32), its RTL
-check, gate simulation, crossings, power, size, structure, equivalence and grid checks, and the
-function checks. Its DRC, router check, LVS, IR drop, macro, placement, clock, constraint,
+check, gate simulation, LVS, crossings, placement, power, size, structure, equivalence and grid
+checks, and the function checks. Its DRC, router check, IR drop, macro, clock, constraint,
 exception, parasitic and corner checks had not ended on this layout at landing. The open
 items are listed in signoff/pending and below. Figures come from the build of commit 92be16b
 (`make all` at PNR_THREADS=8, final DEF of the top SHA-256 7c85a37a,
@@ -70,8 +70,9 @@ abstract and per-corner timing views); equivalence of each level's last netlist,
 stage, with the RTL; the tile's whole sign-off run; flat timing across both levels; the routed
 BIST simulation; the own checks listed in the table. On the top's final layout, sign-off's
 function checks (lock, design, bench 15 of 15, coverage), its RTL check (for the first time),
-slack in every mode, the electrical check, gate simulation (24 of 24), crossings (9 of 9),
-power, size, structure, equivalence and grid pass (runs/idle_timeout_relayout.rst).
+slack in every mode, the electrical check, gate simulation (24 of 24), LVS (7 of 7), crossings
+(9 of 9), placement, power, size, structure, equivalence and grid pass
+(runs/idle_timeout_relayout.rst).
 
 Open, with a row in signoff/pending where sign-off or an own check fails:
 
@@ -80,10 +81,9 @@ Open, with a row in signoff/pending where sign-off or an own check fails:
   them, some 40 GB each, were killed for memory beside the layout's ECO;
 * the top's DRC, sign-off's router check (38 markers in its first window at 4812a34, not run to
   its end since; on the final layout one of its two tilings had 26 markers at landing and the
-  other had not been judged), LVS, IR drop, macro, placement, clock, constraint, exception,
-  parasitic and corner checks had not ended on the final layout at landing. On the layout of
-  9fbd7f5, LVS, placement and IR drop (VDD 1.34%, VSS 1.33% against 1.4%) passed, and DRC last
-  passed on the layout of 29a2e6f;
+  other had not been judged), IR drop, macro, clock, constraint, exception, parasitic and
+  corner checks had not ended on the final layout at landing. On the layout of 9fbd7f5 IR drop
+  passed (VDD 1.34%, VSS 1.33% against 1.4%), and DRC last passed on the layout of 29a2e6f;
 * the top's clock tree is built without timing, and its insertion delay follows the
   placement (397 ps mean at SS once routed on this layout, 408 ps and 521 ps on earlier ones).
   On this layout the spine's registers are clocked 65 ps after the east band's, which left
