@@ -219,7 +219,7 @@ clean:
 .PHONY: checks check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-tests check
 .PHONY: check-scan check-scan-shift-top
 checks: check-floorplan check-slvt check-macro-slack check-drain-latency check-reset-x check-scan check-tests \
-	check-power-sources check-router-drc
+	check-power-sources check-router-drc check-mutant-proofs
 
 check-floorplan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 	scripts/check_floorplan.sh pcs_tile $(BUILD)/pcs_tile/scan.def
@@ -265,6 +265,12 @@ check-scan: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 check-scan-shift-top: $(BUILD)/pcs_tile/scan.odb $(BUILD)/quenda_pcs/scan.odb
 	SIMULATOR="$(SIM_CMD)" scripts/scan_shift_sim.sh quenda_pcs 36 $(BUILD)/quenda_pcs/scan_chains.tsv \
 		$(BUILD)/quenda_pcs/scan.v $(BUILD)/pcs_tile/scan.v
+
+# the top's mutant survivors proved at their own module's outputs, where sign-off's proofs
+# cannot run (signoff/pending)
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	MUTANT_PROOFS_OUT=$(BUILD)/mutant_proofs scripts/mutant_proofs.sh tests/cases/mutant_proofs.tsv
 
 check-tests:
 	SIMULATOR="$(SIM_CMD)" tests/checks/run_check_tests.sh

@@ -101,6 +101,7 @@ step check_router_drc_quenda_pcs python3 scripts/check_router_drc.py quenda_pcs
 step check_bist_netlist make check-bist-netlist
 listed_step flat_timing check_flat_timing make check-flat-timing PNR_THREADS=4
 step check_tests make check-tests
+step check_mutant_proofs make check-mutant-proofs
 step units make units
 
 # the top's function checks come last and alone, since a sign-off run of the top holds some

@@ -47,6 +47,14 @@ run_case slvt_heavy fail 'SLVT 42.86%' python3 scripts/check_slvt.py tests/cases
 run_case slvt_light pass '' python3 scripts/check_slvt.py tests/cases/check_slvt_light.v
 run_case slvt_missing fail 'cannot read' python3 scripts/check_slvt.py "$cases/no_such_netlist.v"
 
+# mutant proofs: a verdict other than the expected one, and a substitution that matches nothing
+sed 's/\tdiffers$/\tequivalent/' tests/cases/mutant_proofs.tsv > "$cases/mutant_proofs_wrong.tsv"
+run_case mutant_proofs_wrong fail 'differs, expected equivalent' \
+  env MUTANT_PROOFS_OUT="$cases/mutant_proofs" scripts/mutant_proofs.sh "$cases/mutant_proofs_wrong.tsv"
+sed 's/known) ? read_value/no such text/' tests/cases/mutant_proofs.tsv > "$cases/mutant_proofs_unmatched.tsv"
+run_case mutant_proofs_unmatched fail 'not one' \
+  env MUTANT_PROOFS_OUT="$cases/mutant_proofs" scripts/mutant_proofs.sh "$cases/mutant_proofs_unmatched.tsv"
+
 # floorplan
 python3 tests/cases/make_floorplan_cases.py "$cases" || failed=$((failed + 1))
 run_case floorplan_tile_good pass '' floorplan pcs_tile "$cases/tile_good.def"
