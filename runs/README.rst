@@ -330,3 +330,13 @@ stage did not produce that figure.
      - 10,876 (global route)
      - 0
      - 173,504 (tiles included)
+   * - :doc:`top_layout_checks`
+     - 127344c
+     - quenda_pcs
+     - the layout of 92be16b rebuilt byte for byte; sign-off's DRC, router check, IR drop, macros, parasitics, corners, clocks and constraint checks; mutants alone
+     - +1.4 (sign-off, the same layout)
+     - 0 (sign-off)
+     - +2.9 (sign-off, FF)
+     - 10,876 (global route)
+     - 0 (sign-off DRC and router check)
+     - 173,504 (tiles included)

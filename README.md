@@ -26,13 +26,17 @@ itself. Its ECO (commit 92be16b) takes 40 hold buffers out of credit paths that 
 with hold to spare, brings every credit end inside its window, and ends with a flat window.
 Flat timing across both levels then passes in every mode (setup +1.8 ps at SS, hold +2.9 ps at
 FF). Its sign-off meets setup (+1.4 ps at SS) and hold (+2.9 ps at FF) in every mode (54 of
-54 items) and passes every electrical item (worst slew 0.310 ns at SS against 0.32), its RTL
-check, gate simulation, LVS, crossings, placement, power, size, structure, equivalence and grid
-checks, and the function checks. Its DRC, router check, IR drop, macro, clock, constraint,
-exception, parasitic and corner checks had not ended on this layout at landing. The open
-items are listed in signoff/pending and below. Figures come from the build of commit 92be16b
-(`make all` at PNR_THREADS=8, final DEF of the top SHA-256 7c85a37a,
-runs/idle_timeout_relayout.rst), unless a row names another run.
+54 items) and passes every electrical item (worst slew 0.310 ns at SS against 0.32), DRC,
+the router check, IR drop (VDD 0.89%, VSS 0.84% against 1.4%), its RTL check, gate
+simulation, LVS, crossings, placement, macros, power, parasitics, corners, size, structure,
+equivalence and grid checks, its clock, constraint and exception checks, and the function
+checks, each in a run of its own on the same layout.
+The mutant check stays open at 25 of 30: the sign-off tool's proofs of the survivors need more
+than this machine's 47 GB, and own proofs stand in for two of the five survivors. No whole sign-off run of the top was
+made. The open items are listed in signoff/pending and below. Figures come from the build of
+commit 92be16b (`make all` at PNR_THREADS=8, final DEF of the top SHA-256 7c85a37a,
+runs/idle_timeout_relayout.rst), rebuilt byte for byte from an empty build folder at commit
+127344c (runs/top_layout_checks.rst), unless a row names another run.
 
 ## Targets
 
@@ -52,9 +56,9 @@ runs/idle_timeout_relayout.rst), unless a row names another run.
 | outline | 2:1, long edges north and south | 718.8 x 360.7 um (1.993) | `make check-floorplan` |
 | tile utilization at start | 62% | 62.1% (cells, hold reserve and macros over the core) | `make check-floorplan` |
 | plain channels | at most 12 um | 10.0 um | `make check-floorplan` |
-| routing layers | tiles M6, top M7, M8 and M9 power | tile passes sign-off routing; top on its layers with no router marker, but sign-off's router check found 38 markers in its first window (4812a34) and had not ended on the final layout at landing | runs/idle_timeout_relayout.rst, runs/top_checks_second.rst |
-| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile VDD 0.32%, VSS 0.46%; top VDD 1.34% (9.4 mV), VSS 1.33% (9.3 mV) on the layout of 9fbd7f5, not ended on the final layout at landing | sign-off ir, runs/marker_mends_relayout.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 25 of 30 and 17 of 20 (RTL of e90b397) | signoff/pending, runs/idle_timeout_relayout.rst |
+| routing layers | tiles M6, top M7, M8 and M9 power | both levels pass sign-off's router check: no rule violation, open or short, no signal above M6 in the tile or M7 at the top | runs/route_tile.rst, runs/top_layout_checks.rst |
+| static IR drop | 2% per rail (1.4% top, 0.6% tile) | tile VDD 0.32%, VSS 0.46%; top VDD 0.89% (6.25 mV), VSS 0.84% (5.90 mV) | sign-off ir, runs/marker_mends_relayout.rst, runs/top_layout_checks.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 25 of 30 and 17 of 20 (RTL of e90b397), with the tool's proofs of the survivors killed for memory; own proofs find survivors 0 and 14 equivalent | signoff/pending, runs/top_layout_checks.rst, `make check-mutant-proofs` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off coverage |
 | tile size | about 36,000 cells (plan) | 20,999 at synthesis | runs/marker_mends_relayout.rst |
 | top size, own logic | about 36,000 cells (plan) | 86,707 at synthesis | runs/idle_timeout_relayout.rst |
@@ -72,18 +76,24 @@ BIST simulation; the own checks listed in the table. On the top's final layout, 
 function checks (lock, design, bench 15 of 15, coverage), its RTL check (for the first time),
 slack in every mode, the electrical check, gate simulation (24 of 24), LVS (7 of 7), crossings
 (9 of 9), placement, power, size, structure, equivalence and grid pass
-(runs/idle_timeout_relayout.rst).
+(runs/idle_timeout_relayout.rst), and so do DRC, the router check, IR drop, macros,
+parasitics, corners, clocks, sdc, constrained and exceptions (runs/top_layout_checks.rst).
+Every sign-off check of the top that was run on the final layout passes but the mutant check;
+levels and record were not run at the top, nor antenna, frozen, rebuilt, goals and faults,
+which had nothing to judge in the tile's whole run.
 
 Open, with a row in signoff/pending where sign-off or an own check fails:
 
 * the top's mutant score: 25 of 30 against 26 (17 of 20 in control, which passes), on the RTL
-  of e90b397. The same five survive as before, and the sign-off tool's equivalence proofs of
-  them, some 40 GB each, were killed for memory beside the layout's ECO;
-* the top's DRC, sign-off's router check (38 markers in its first window at 4812a34, not run to
-  its end since; on the final layout one of its two tilings had 26 markers at landing and the
-  other had not been judged), IR drop, macro, clock, constraint, exception, parasitic and
-  corner checks had not ended on the final layout at landing. On the layout of 9fbd7f5 IR drop
-  passed (VDD 1.34%, VSS 1.33% against 1.4%), and DRC last passed on the layout of 29a2e6f;
+  of e90b397 (signoff/pending, a row that starts with 'tool:'). The sign-off tool's
+  equivalence proof of the survivors and its search for differences that no output uses are
+  each killed by the kernel at 46 GB, also with the check run alone, so no survivor is tried or
+  replaced. `make check-mutant-proofs` stands in: it proves survivors 0 and 14 equal to the
+  RTL at their own module's outputs, so they change no output of the design. Survivor 20
+  changes an output of fec_deinterleave and is argued, not proved, to need a start without
+  valid that the design never gives; survivors 10 (a lane tag constant of the descrambler) and
+  19 (a capture memory's enable held at 1) were not tried. Whether the bar would be met once
+  sign-off replaced the proved ones is not known;
 * the top's clock tree is built without timing, and its insertion delay follows the
   placement (397 ps mean at SS once routed on this layout, 408 ps and 521 ps on earlier ones).
   On this layout the spine's registers are clocked 65 ps after the east band's, which left
@@ -94,8 +104,12 @@ Open, with a row in signoff/pending where sign-off or an own check fails:
   and long repeated wires, differently from OpenROAD's one-corner sessions and from flat timing;
 * routing congestion at the spine's edges: global routing leaves 10,876 overfull gcell edges,
   which detailed routing clears;
-* no whole sign-off run of the top was made: its checks ran in parts, beside each other, and
-  the test command was not run in a clean clone on this commit;
+* no whole sign-off run of the top was made: its checks ran in parts, each with its own output
+  folder, on builds of the same layout. A whole run holds checks that need 29 GB (RTL) and
+  over 46 GB (the mutant check's proofs) and takes longer than a session here (the timing
+  group's clock, constraint and exception checks alone 3.6 hours at `-j 3`), and a whole
+  run at `-j 6` was killed for memory
+  (runs/signoff_top.rst);
 * two control mutants of the tile survive (runs/marker_mends_relayout.rst): one changes no
   output, and the other differs only when a MARKER_PERIOD write meets a marker word inside
   the lane's aligner, which no bench run does;
@@ -106,6 +120,11 @@ Open, with a row in signoff/pending where sign-off or an own check fails:
 A weakness that meets its limit: the credit ends come out 1.4 ps inside setup at SS and
 2.9 ps inside hold at FF in sign-off, where the ECO aims at 1.5 ps, and the worst slew is
 0.310 ns against 0.32 at SS.
+
+Every ECO pass of both levels is a step of the scripted ECO stage (flow/tile_eco.tcl,
+flow/top_eco.tcl and the scripts that they source), which runs in every build and skips a pass
+that has nothing to mend; no ECO or metal patch of an earlier layout lies outside it, so none
+was left unused by the relayout.
 
 The GDS merge writes no time of day since commit 5ab732b, so a merge of the same
 inputs repeats byte for byte. Before, a tile GDS merged again differed from the one that the
@@ -120,10 +139,11 @@ routed views), sign-off's early checks of both placed levels, the equivalence ch
 whole sign-off run, the top's LVS and function checks (lock, design, bench, coverage), flat
 timing, the project's own checks and the unit benches, and closes with a line
 `N passed, M open, K failed`. At commit 9d065ea a clean clone with an empty HOME gave
-22 passed, 0 open, 0 failed in 92 minutes. It was not run in a clean clone on the head. On this
-machine the stages before the top's ECO took about 12 minutes from an empty build folder, and
-the top's ECO stage 61 minutes in the build of 92be16b (3,671 s, its flat window included), so
-the whole command should take about two and a half hours.
+22 passed, 0 open, 0 failed in 92 minutes. The continuous integration (.ci/run) runs it on a
+clean checkout with an empty HOME, and on commit 127344c it passed in 6,380 s. It was not run
+on the head here, which adds the mutant proofs (a few seconds). On this machine `make all` took
+63 minutes from an empty build folder (runs/top_layout_checks.rst), the top's ECO stage most of
+it.
 A sign-off run that ends OPEN (every failure on the pending list)
 counts as passed, and an own check that fails while signoff/pending lists it counts as open.
 The top's other sign-off checks take 15 minutes to over four hours each here, and the mutant
@@ -141,12 +161,14 @@ runs/.
 | `make check-router-drc` | the router's violation reports of both levels, from the route stage and each ECO pass that routed, against signoff/pending |
 | `make units` | the unit benches in tests/units |
 | `make checks` | the own checks in scripts/ and their bad-input tests |
+| `make check-mutant-proofs` | the top's mutant survivors listed in tests/cases/mutant_proofs.tsv, proved against the RTL at their own module's outputs |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `signoff run signoff/pcs_tile.toml` | the whole sign-off of the tile, then the same for `quenda_pcs.toml` |
 
-Tools needed: the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Python 3 with
-pytest, and the synthesis, place-and-route, simulation and equivalence tools described in
-tools/README.rst with their versions and the step each one runs. build/ holds every generated
+Tools needed: the sign-off command `signoff`, OpenROAD, KLayout, Verilator, Yosys (with
+read_slang), Python 3 with pytest, and the synthesis, place-and-route, simulation and
+equivalence tools described in tools/README.rst with their versions and the step each one
+runs. build/ holds every generated
 file and is never committed.
 
 ## Layout of the repository
