@@ -146,8 +146,8 @@ on the head here, which adds the mutant proofs (a few seconds). On this machine 
 it.
 A sign-off run that ends OPEN (every failure on the pending list)
 counts as passed, and an own check that fails while signoff/pending lists it counts as open.
-The top's other sign-off checks take 15 minutes to over four hours each here, and the mutant
-check's proofs 30 to 40 GB each, so they are run outside the test command and recorded in
+The top's other sign-off checks take 15 minutes to 3.6 hours each here, and the mutant
+check's proofs more than 46 GB each, so they are run outside the test command and recorded in
 runs/.
 
 | command | what it does |
